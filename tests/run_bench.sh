@@ -1,0 +1,41 @@
+#!/usr/bin/env bash
+# Testbench runs in Verilator
+set -u
+cd "$(dirname "$0")/.."
+
+build=build/bench
+period_ns=1.0
+tests=(workload latency races rings overrun core_reset fabric_reset ecc regs shift)
+if [ $# -gt 0 ]; then
+  tests=("$@")
+fi
+mkdir -p "$build"
+
+# Build the bench with the design and the macro models
+echo "building the bench in $build"
+if ! verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+    --top-module acton_mce_tb -Mdir "$build/obj" -o acton_mce_tb \
+    rtl/*.sv rtl/sim/*.sv tb/*.sv > "$build/build.log" 2>&1; then
+  grep -E "%Error" "$build/build.log" | head -20
+  echo "build failed, see $build/build.log"
+  exit 1
+fi
+
+# Run each test from the project root
+failed=0
+for test in "${tests[@]}"; do
+  start=$(date +%s.%N)
+  "$build/obj/acton_mce_tb" "+test=$test" "+period_ns=$period_ns" > "$build/$test.log" 2>&1
+  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  verdict=$(grep -E "^BENCH (PASS|FAIL)" "$build/$test.log" | tail -1)
+  verdict=${verdict:-BENCH FAIL (no verdict)}
+  printf '%-14s %-12s %6.1f s\n' "$test" "$verdict" "$seconds"
+  grep -E "^FIGURE" "$build/$test.log" | sed 's/^/               /'
+  if [ "$verdict" != "BENCH PASS" ]; then
+    failed=$((failed + 1))
+    grep -m 5 "ERROR" "$build/$test.log" | sed 's/^/               /'
+  fi
+done
+
+echo "$(( ${#tests[@]} - failed )) passed, $failed failed"
+[ "$failed" -eq 0 ]
