@@ -10,7 +10,7 @@ const
   H2N_TRAFFIC : true;
   N2H_TRAFFIC : true;
 
-  -- rule set: true is the specification's rule, false the plan's wording
+  -- race rules: true is the rule in force, false the earlier rule that fails
   RECORD_NEED : true;
   FREE_AFTER_READ : true;
   HOST_DROPS_ON_RESET : true;

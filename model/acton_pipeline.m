@@ -11,7 +11,7 @@ const
   N2H_TRAFFIC : true;
   CHECK_PROGRESS : true;
 
-  -- rule set: true is the specification's rule, false the plan's wording
+  -- race rules: true is the rule in force, false the earlier rule that fails
   FORWARD_ENTRY : true;
   FORWARD_SLOT : true;
   RECORD_NEED : true;
@@ -261,7 +261,7 @@ begin
 end;
 
 -- Reads go ahead of writes. A write that finds the queue full either takes the
--- port from the read or, under the plan's wording, is lost.
+-- port from the read or, with STALL_READ_WHEN_FULL false, is lost.
 function port_cycle(var p : macro_port; read : boolean; a : address;
                     write : boolean; w : address; v : sequence;
                     var result : read_result) : boolean;
