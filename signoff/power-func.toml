@@ -1,0 +1,2 @@
+# Functional power case
+# The run named after the workload gives the activity.

@@ -1,0 +1,3 @@
+# Scan shift power case
+[power]
+workload = "test=shift"
