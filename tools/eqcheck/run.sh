@@ -38,6 +38,7 @@ scan_ports=()
 if [ "${EQ_SCAN:-0}" = 1 ]; then
     scan_ports=(--remove-port scan_out)
     perl -0pi -e 's/(module\s+acton_mce\s*\((?:(?!\);).)*?)\bscan_out\b\s*,\s*/$1/s;
+                  s/(module\s+acton_mce\s*\((?:(?!\);).)*?),\s*\bscan_out\b\s*\)/$1)/s;
                   s/^(\s*)output(\s.*?\bscan_out\s*;)/$1wire$2/m' "$work/in/acton_mce.v"
 fi
 
