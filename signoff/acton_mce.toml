@@ -88,3 +88,8 @@ scheme = "qualified"
 from = ["u_regs.u_core.response_rdata*", "u_regs.u_core.response_error*"]
 modes = ["func"]
 reason = "read data and error held while the acknowledge is high; the fabric side takes them after the synchronized acknowledge"
+
+# Bump feed points, generated from the power grid's bump list
+[[rebuilt]]
+committed = "signoff/bumps.toml"
+built = "build/pnr/power_sources.toml"

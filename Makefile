@@ -1,0 +1,94 @@
+# ACTON-MCE build
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+BUILD := build
+THREADS ?= 4
+PYTHON ?= python3
+
+RTL := $(sort $(filter-out rtl/sim/%,$(wildcard rtl/*.sv)))
+RTL_SIM := $(sort $(wildcard rtl/sim/*.sv))
+BENCH := $(sort $(wildcard tb/*.sv))
+SIGNOFF_CONFIG := signoff/acton_mce.toml
+
+.PHONY: help model bench cases synth equiv ci ci-function ci-flow ci-early check-placed check-placed-bad signoff FORCE
+FORCE:
+
+help:
+	@echo "make ci          the landing checks (README, Verification)"
+	@echo "make model       protocol models (not in CI)"
+	@echo "make bench       testbench runs in the simulator"
+	@echo "make synth       synthesis at the slow corner"
+	@echo "make place       floorplan, scan, grid and placement"
+	@echo "make gds         clock tree, routing and the GDS"
+	@echo "make checks      Vt mix, clock tree and four-state reset checks"
+	@echo "make checks-bad  the same checks on their bad cases, which must fail"
+	@echo "make signoff     every stage to GDS, the sign-off command and the project's checks"
+
+# Content stamp of a stage's inputs
+# A stage reruns when the content of its inputs changes, not their dates.
+# $(1) stamp name, $(2) input files
+define stamp_rule
+$(BUILD)/stamps/$(1).sha: FORCE $(2)
+	@flow/stamp.sh $$@ $(2)
+endef
+stamp = $(eval $(call stamp_rule,$(1),$(2)))$(BUILD)/stamps/$(1).sha
+
+# Tool commands and recipes
+include tools/tools.mk
+
+# Layout stages
+include flow/flow.mk
+
+# Project checks beyond sign-off
+include checks/checks.mk
+
+# Protocol models, outside CI
+model:
+	model/run_models.sh
+
+# Testbench vectors and runs
+cases:
+	$(PYTHON) tests/gen_cases.py
+
+bench:
+	tests/run_bench.sh
+
+# Landing checks
+ci: ci-function ci-flow ci-early
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/ci-function
+
+ci-flow: place check-placed check-placed-bad equiv-layout check-floorplan check-floorplan-bad
+
+ci-early: $(PNR_DIR)/6_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/6_place.def -j $(THREADS) --out $(BUILD)/signoff/ci-early
+
+# Placed design against its constraints, macros and supplies
+CHECK_PLACED_ENV = DESIGN=$(LAYOUT_DESIGN) PLATFORM_DIR=$(PLATFORM_DIR) PNR_DIR=$(BUILD)/check_placed \
+  CHECK_DB=$(PNR_DIR)/6_place.odb
+
+check-placed: $(PNR_DIR)/6_place.odb
+	@mkdir -p $(BUILD)/check_placed
+	set -o pipefail; $(CHECK_PLACED_ENV) SDC=constraints/func.sdc $(PNR) flow/lib/check_placed.tcl 2>&1 \
+	  | tee $(BUILD)/check_placed/func.log | grep -E "^FAIL|^placed design check"
+	set -o pipefail; $(CHECK_PLACED_ENV) SDC=constraints/shift.sdc $(PNR) flow/lib/check_placed.tcl 2>&1 \
+	  | tee $(BUILD)/check_placed/shift.log | grep -E "^FAIL|^placed design check"
+
+# The bad constraints must fail, or the check proves nothing
+check-placed-bad: $(PNR_DIR)/6_place.odb
+	@mkdir -p $(BUILD)/check_placed
+	@echo "Checking tests/cases/check_placed_bad.sdc, which must fail"
+	@if $(CHECK_PLACED_ENV) SDC=tests/cases/check_placed_bad.sdc $(PNR) flow/lib/check_placed.tcl \
+	    > $(BUILD)/check_placed/bad.log 2>&1; then \
+	  echo "FAIL: the check passed bad constraints"; exit 1; \
+	elif grep -q "not found" $(BUILD)/check_placed/bad.log && grep -q "unconstrained endpoint" $(BUILD)/check_placed/bad.log; then \
+	  echo "PASS: the check rejected the bad constraints"; \
+	else \
+	  tail -20 $(BUILD)/check_placed/bad.log; echo "FAIL: the bad constraints failed without the expected report"; exit 1; fi
+
+# Every stage, the full sign-off in both cases and the project's checks
+signoff: gds checks checks-bad check-floorplan check-floorplan-bad
+	signoff run $(SIGNOFF_CONFIG) -D ir=func -j $(THREADS) --out $(BUILD)/signoff/acton_mce-func
+	signoff run $(SIGNOFF_CONFIG) -D ir=shift -j $(THREADS) --out $(BUILD)/signoff/acton_mce-shift
