@@ -29,22 +29,22 @@ pdn: $(PNR_DIR)/3_pdn.odb
 global-place: $(PNR_DIR)/4_gplace.odb
 place: $(PNR_DIR)/6_place.odb
 
-$(PNR_DIR)/1_floorplan.odb: flow/lib/floorplan.tcl $(LAYOUT_BLOCK)/floorplan.tcl $(LAYOUT_COMMON) $(LAYOUT_NETLIST)
+$(PNR_DIR)/1_floorplan.odb: $(call stamp,1_floorplan,flow/lib/floorplan.tcl $(LAYOUT_BLOCK)/floorplan.tcl $(LAYOUT_COMMON) $(LAYOUT_NETLIST))
 	$(call layout_stage,1_floorplan,flow/lib/floorplan.tcl)
 
-$(PNR_DIR)/2_scan_swap.odb: flow/lib/scan_swap.tcl $(LAYOUT_SCAN) $(LAYOUT_COMMON) $(PNR_DIR)/1_floorplan.odb
+$(PNR_DIR)/2_scan_swap.odb: $(call stamp,2_scan_swap,flow/lib/scan_swap.tcl $(LAYOUT_SCAN) $(LAYOUT_COMMON) $(PNR_DIR)/1_floorplan.odb)
 	$(call layout_stage,2_scan_swap,flow/lib/scan_stage.tcl,SCAN_STEP=swap)
 
-$(PNR_DIR)/3_pdn.odb: flow/lib/pdn.tcl $(LAYOUT_COMMON) $(PNR_DIR)/2_scan_swap.odb
+$(PNR_DIR)/3_pdn.odb: $(call stamp,3_pdn,flow/lib/pdn.tcl $(LAYOUT_COMMON) $(PNR_DIR)/2_scan_swap.odb)
 	$(call layout_stage,3_pdn,flow/lib/pdn.tcl)
 
-$(PNR_DIR)/4_gplace.odb: flow/lib/global_place.tcl $(LAYOUT_COMMON) $(PNR_DIR)/3_pdn.odb
+$(PNR_DIR)/4_gplace.odb: $(call stamp,4_gplace,flow/lib/global_place.tcl $(LAYOUT_COMMON) $(PNR_DIR)/3_pdn.odb)
 	$(call layout_stage,4_gplace,flow/lib/global_place.tcl)
 
-$(PNR_DIR)/5_scan_stitch.odb: flow/lib/scan_stitch.tcl $(LAYOUT_SCAN) $(LAYOUT_COMMON) $(PNR_DIR)/4_gplace.odb
+$(PNR_DIR)/5_scan_stitch.odb: $(call stamp,5_scan_stitch,flow/lib/scan_stitch.tcl $(LAYOUT_SCAN) $(LAYOUT_COMMON) $(PNR_DIR)/4_gplace.odb)
 	$(call layout_stage,5_scan_stitch,flow/lib/scan_stage.tcl,SCAN_STEP=stitch)
 
-$(PNR_DIR)/6_place.odb: flow/lib/place.tcl $(LAYOUT_COMMON) $(PNR_DIR)/5_scan_stitch.odb
+$(PNR_DIR)/6_place.odb: $(call stamp,6_place,flow/lib/place.tcl $(LAYOUT_COMMON) $(PNR_DIR)/5_scan_stitch.odb)
 	$(call layout_stage,6_place,flow/lib/place.tcl)
 
 # Feed points of the bumps for sign-off
@@ -91,22 +91,22 @@ route: $(PNR_DIR)/9_route.odb
 final: $(PNR_DIR)/10_final.odb
 gds: $(PNR_DIR)/10_final.gds
 
-$(PNR_DIR)/7_cts.odb: flow/lib/cts.tcl $(LAYOUT_BLOCK)/clock.tcl $(LAYOUT_LATE) $(PNR_DIR)/6_place.odb
+$(PNR_DIR)/7_cts.odb: $(call stamp,7_cts,flow/lib/cts.tcl $(LAYOUT_BLOCK)/clock.tcl $(LAYOUT_LATE) $(PNR_DIR)/6_place.odb)
 	$(call layout_stage,7_cts,flow/lib/cts.tcl,$(LAYOUT_LATE_ENV))
 
-$(PNR_DIR)/8_grt.odb: flow/lib/route.tcl $(LAYOUT_LATE) $(PNR_DIR)/7_cts.odb
+$(PNR_DIR)/8_grt.odb: $(call stamp,8_grt,flow/lib/route.tcl $(LAYOUT_LATE) $(PNR_DIR)/7_cts.odb)
 	$(call layout_stage,8_grt,flow/lib/route.tcl,$(LAYOUT_LATE_ENV) ROUTE_STEP=global)
 
-$(PNR_DIR)/9_route.odb: flow/lib/route.tcl $(LAYOUT_LATE) $(PNR_DIR)/8_grt.odb
+$(PNR_DIR)/9_route.odb: $(call stamp,9_route,flow/lib/route.tcl $(LAYOUT_LATE) $(PNR_DIR)/8_grt.odb)
 	$(call layout_stage,9_route,flow/lib/route.tcl,$(LAYOUT_LATE_ENV) ROUTE_STEP=detailed)
 
-$(PNR_DIR)/10_final.odb: flow/lib/finish.tcl $(LAYOUT_LATE) $(PNR_DIR)/9_route.odb
+$(PNR_DIR)/10_final.odb: $(call stamp,10_final,flow/lib/finish.tcl $(LAYOUT_LATE) $(PNR_DIR)/9_route.odb)
 	$(call layout_stage,10_final,flow/lib/finish.tcl,$(LAYOUT_LATE_ENV))
 
 # Merge the cells' layouts into the routed DEF
 # The SRAMs have no layout in the kit and stay empty.
-$(PNR_DIR)/10_final.gds: flow/merge_gds.py $(PNR_DIR)/10_final.odb
-	LAYOUT_DEF=$(PNR_DIR)/10_final.def LAYOUT_GDS=$@ \
+$(PNR_DIR)/10_final.gds: $(call stamp,10_final_gds,flow/merge_gds.py $(PNR_DIR)/10_final.odb)
+	set -o pipefail; LAYOUT_DEF=$(PNR_DIR)/10_final.def LAYOUT_GDS=$@ \
 	  LAYOUT_LYT=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  LAYOUT_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
 	    $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_256x34 fakeram7_64x28,$(PLATFORM_DIR)/lef/$(macro).lef)" \

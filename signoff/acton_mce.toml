@@ -17,6 +17,8 @@ ir = "func"
 
 [files]
 synth = "build/syn/acton_mce.v"
+def = "build/pnr/10_final.def"
+gds = "build/pnr/10_final.gds"
 
 # Capture is timed in func
 [[mode]]

@@ -22,7 +22,9 @@ puts "Notch from ($notch_x, $notch_y) to the north-east corner"
 
 # Cut the rows at the notch
 # The row below the notch is cut too, because its upper rail would lie half
-# inside the notch's obstructions.
+# inside the notch's obstructions. Rows stop two sites short of the notch, so
+# that the rails' line ends keep the M2 end-of-line keep-out from the
+# obstruction's corner.
 foreach row [$block getRows] {
   set origin [$row getOrigin]
   if {[[$row getBBox] yMax] < $notch_y_dbu} {
@@ -30,7 +32,7 @@ foreach row [$block getRows] {
   }
   set name [$row getName]
   set orient [$row getOrient]
-  set sites [expr {($notch_x_dbu - [lindex $origin 0]) / $site_width}]
+  set sites [expr {($notch_x_dbu - [lindex $origin 0]) / $site_width - 2}]
   odb::dbRow_destroy $row
   odb::dbRow_create $block $name $site {*}$origin $orient HORIZONTAL $sites $site_width
 }

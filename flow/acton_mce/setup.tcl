@@ -64,7 +64,7 @@ set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
 # Hold is repaired 10 ps past its limit, because the final extraction read
-# fast-corner hold up to 4 ps below the estimate at global route.
+# fast-corner hold up to 5 ps below the estimate at global route.
 set hold_margin 10
 set macro_clock_gate_cell ICGx4_ASAP7_75t_L
 set clock_macro_hang_levels 2
@@ -73,6 +73,11 @@ set clock_macro_hang_levels 2
 # Detailed routing starts only when setup at global route misses by less
 # than this, because a repair after routing costs a route of its own.
 set route_setup_floor -30
+
+# Setup is repaired 20 ps past its limit on global routes, because routing
+# and extraction took 17 ps from the worst path, an ECC decode whose launch
+# and capture registers hang on different group trees.
+set route_setup_margin 20
 set filler_cells {}
 foreach vt {R L SL} {
   lappend filler_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt

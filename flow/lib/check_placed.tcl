@@ -43,6 +43,25 @@ foreach line $sdc_lines {
 }
 set block [ord::get_db_block]
 set accepted {scan 0 asynchronous 0}
+
+# Find the input port behind a net, through port buffers and inverters
+proc input_port_behind {net} {
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+        set next [[[$iterm getInst] findITerm A] getNet]
+      }
+    }
+    set net $next
+  }
+  return ""
+}
 set in_list 0
 foreach line [split $setup_text \n] {
   if {[regexp {unconstrained endpoint} $line]} {
@@ -53,14 +72,7 @@ foreach line [split $setup_text \n] {
     set inst [$block findInst $inst_name]
     set driver_port ""
     if {$inst ne "NULL"} {
-      set net [[$inst findITerm $pin_name] getNet]
-      if {$net ne "NULL"} {
-        foreach bterm [$net getBTerms] {
-          if {[$bterm getIoType] eq "INPUT"} {
-            set driver_port [$bterm getName]
-          }
-        }
-      }
+      set driver_port [input_port_behind [[$inst findITerm $pin_name] getNet]]
     }
     if {$pin_name eq "SI" && $scan_held} {
       dict incr accepted scan

@@ -11,8 +11,8 @@ report_cts -out_file $report_dir/7_cts_tree.rpt
 
 # Count port budgets from the built trees
 set clock_tree_built 1
-read_modes
 estimate_parasitics -placement
+read_modes
 report_scenes 7_cts_tree
 
 # Repair setup, then hold in both modes at both corners
@@ -25,6 +25,7 @@ check_placement -verbose
 
 # Report timing and the trees
 estimate_parasitics -placement
+read_modes
 report_scenes 7_cts
 report_clock_trees 7_cts
 report_design_area

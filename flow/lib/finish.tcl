@@ -28,6 +28,7 @@ write_verilog -remove_cells [concat $tap_master $filler_cells] $pnr_dir/10_final
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $pnr_dir/10_final.spef
 read_spef $pnr_dir/10_final.spef
+read_modes
 report_scenes 10_final
 report_clock_trees 10_final
 report_design_area

@@ -3,6 +3,14 @@
 source flow/lib/setup.tcl
 load_stage $pnr_dir/5_scan_stitch.odb
 
+# Keep repair off the shift clocks, which this stage does not time
+foreach clock [get_ports shift_clk*] {
+  set_dont_touch [get_nets -of_objects $clock]
+}
+
+# Buffer every port that switches, so no port meets logic directly
+buffer_ports -inputs -outputs
+
 # Repair slew, load and fanout
 estimate_parasitics -placement
 repair_design
@@ -40,8 +48,10 @@ report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} > $
 report_checks -path_delay max -group_path_count 1000 -format end > $report_dir/6_place_endpoints.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/6_place_drv.rpt
 
-# Map congestion on a copy of the design, worst places first
-check_routability -report_file $report_dir/6_place_congestion.rpt
+# Map congestion with the tool's own hook, where it has one
+if {[file exists tools/hooks/place.tcl]} {
+  source tools/hooks/place.tcl
+}
 
 save_stage 6_place
 

@@ -78,12 +78,13 @@ if {$step eq "global"} {
 
   # Time on the global routes
   estimate_parasitics -global_routing
+  read_modes
   report_scenes 8_grt_routed
 
   # Repair on global-route parasitics and route the changed nets again
   global_route -start_incremental
   repair_design
-  repair_timing -setup -skip_pin_swap
+  repair_timing -setup -skip_pin_swap -setup_margin $route_setup_margin
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement
   check_placement -verbose
@@ -99,6 +100,7 @@ if {$step eq "global"} {
 
   # Report timing, trees and limits
   estimate_parasitics -global_routing
+  read_modes
   report_scenes 8_grt
   report_clock_trees 8_grt
   report_design_area
@@ -112,6 +114,7 @@ if {$step eq "global"} {
 
   # Refuse a route that global routing timed far off
   estimate_parasitics -global_routing
+  read_modes
   set scene [sta::find_scene func_slow]
   set setup_slack [expr {[sta::worst_slack_scene $scene max] * 1e12}]
   if {$setup_slack < $route_setup_floor} {
@@ -132,5 +135,6 @@ if {$step eq "global"} {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $pnr_dir/9_route.spef
   read_spef $pnr_dir/9_route.spef
+  read_modes
   report_scenes 9_route
 }

@@ -76,6 +76,9 @@ proc load_stage {input} {
 # Read each mode's constraints, with propagated clocks once the trees stand
 # Reading again deletes the clocks first, because port delays that were set
 # against an ideal edge would otherwise stay beside those that follow the tree.
+# Stages read them again after each estimate or extraction of the wires,
+# because the port delays take the register nearest the mean arrival as they
+# are read, and without wires an SRAM clock pin 80 ps early was taken.
 proc read_modes {} {
   foreach {mode sdc} $::stage_modes {
     set_mode $mode

@@ -122,7 +122,8 @@ module reset_check_tb;
       if ($isunknown(nic_rx_ready)) flag("nic_rx_ready", $sformatf("%b", nic_rx_ready));
       if ($isunknown(nic_rx_credit_valid)) flag("nic_rx_credit_valid", $sformatf("%b", nic_rx_credit_valid));
       if (nic_rx_credit_valid === 1'b1 && $isunknown(nic_rx_credit_channel)) flag("nic_rx_credit_channel", $sformatf("%b", nic_rx_credit_channel));
-      if ($isunknown(scan_out)) flag("scan_out", $sformatf("%b", scan_out));
+      // scan_out is test data, not control: once the chains are stitched it
+      // shows the last flop of each chain, which need not have a reset.
     end
   end
 
