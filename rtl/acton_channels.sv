@@ -44,7 +44,10 @@ module acton_channels #(
   input  logic         lookup_b_end,
   input  logic         lookup_b_arming,
   input  logic         lookup_b_full,
-  input  logic         event_overrun,
+  input  logic         overrun_decided_valid,
+  input  logic [7:0]   overrun_decided_slot,
+  input  logic         overrun_filled_valid,
+  input  logic [7:0]   overrun_filled_slot,
   input  logic         complete_valid,
   input  logic [7:0]   complete_slot,
   input  logic [3:0]   complete_state,
@@ -180,16 +183,16 @@ module acton_channels #(
   //--------------------------------------------------------------------
   // Table sequencer
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     TABLE_SWEEP,
     TABLE_IDLE,
     TABLE_WAIT,
-    TABLE_DATA
+    TABLE_DATA,
+    TABLE_SCAN
   } table_state_t;
 
-  typedef enum logic [2:0] {
+  typedef enum logic [1:0] {
     OP_WRAP,
-    OP_OVERRUN,
     OP_VERIFY,
     OP_ARMED,
     OP_CONFIG
@@ -209,7 +212,18 @@ module acton_channels #(
   logic         table_client;
   /* verilator lint_on UNUSEDSIGNAL */
   logic         overrun_request;
-  logic [5:0]   overrun_channel;
+  logic [7:0]   overrun_slot;
+  logic         overrun_done;
+  logic [6:0]   scan_issue;
+  logic         scan_found;
+  logic         scan_read;
+  logic         scan_match;
+  logic [1:0]   scan_valid;
+  logic [5:0]   scan_number [2];
+  logic [8:0]   scan_end;
+  logic         scan_write;
+  logic [5:0]   scan_write_channel;
+  logic [27:0]  scan_write_data;
   logic         verify_request;
   logic         armed_request;
   logic [5:0]   armed_request_channel;
@@ -233,10 +247,6 @@ module acton_channels #(
       table_next_op = OP_WRAP;
       table_read_addr = wrap_channel;
       table_start = 1'b1;
-    end else if (overrun_request) begin
-      table_next_op = OP_OVERRUN;
-      table_read_addr = overrun_channel;
-      table_start = 1'b1;
     end else if (armed_request) begin
       table_next_op = OP_ARMED;
       table_read_addr = armed_request_channel;
@@ -248,10 +258,15 @@ module acton_channels #(
     end else if (config_read_request) begin
       table_start = 1'b1;
     end
+    if (table_state == TABLE_SCAN) begin
+      table_read_addr = scan_issue[5:0];
+    end
   end
 
-  assign table_read_valid = (table_state == TABLE_IDLE) & table_start;
-  assign table_taken = table_read_valid & table_read_ready;
+  assign scan_read = (table_state == TABLE_SCAN) & !scan_found & !scan_issue[6];
+  assign table_read_valid = ((table_state == TABLE_IDLE) & table_start & !(overrun_request & !wrap_request))
+                          | scan_read;
+  assign table_taken = table_read_valid & table_read_ready & (table_state == TABLE_IDLE);
 
   // Clear every entry after reset, then wait for reads
   always_ff @(posedge clk) begin
@@ -269,12 +284,19 @@ module acton_channels #(
           end
         end
         TABLE_IDLE: begin
-          if (table_taken) begin
+          if (overrun_request & !wrap_request) begin
+            table_state <= TABLE_SCAN;
+          end else if (table_taken) begin
             table_state <= TABLE_WAIT;
           end
         end
         TABLE_WAIT: begin
           table_state <= TABLE_DATA;
+        end
+        TABLE_SCAN: begin
+          if (overrun_done) begin
+            table_state <= TABLE_IDLE;
+          end
         end
         default: begin
           table_state <= TABLE_IDLE;
@@ -294,37 +316,89 @@ module acton_channels #(
   assign wrap_done = (table_state == TABLE_DATA) & (table_op == OP_WRAP);
   assign config_data_valid = (table_state == TABLE_DATA) & (table_op == OP_CONFIG);
 
-  // Update the overrun count or armed bit in place
-  always_comb begin
-    rmw_write = 1'b0;
-    rmw_data = table_read_data;
-    if ((table_state == TABLE_DATA) & (table_op == OP_OVERRUN)) begin
-      rmw_write = 1'b1;
+  // Find the ring that holds an overrun slot, one table read a cycle
+  // H2N keeps no slot-to-channel map, so the table is scanned until an
+  // enabled ring covers the slot; the scan owns the table meanwhile.
+  assign scan_end = {1'b0, read_base} + {1'b0, read_size};
+  assign scan_match = scan_valid[1] & !scan_found & read_enable
+                    & ({1'b0, read_base} <= {1'b0, overrun_slot}) & ({1'b0, overrun_slot} <= scan_end);
+  assign overrun_done = (table_state == TABLE_SCAN) & (scan_found | scan_issue[6])
+                      & (scan_valid == 2'b00) & !scan_write;
+
+  // Write the counted entry in the next cycle
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      scan_write <= 1'b0;
+    end else begin
+      scan_write <= scan_match;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (scan_match) begin
+      scan_write_channel <= scan_number[1];
+      scan_write_data <= table_read_data;
       if (read_overrun != 8'hff) begin
-        rmw_data[25:18] = read_overrun + 8'd1;
+        scan_write_data[25:18] <= read_overrun + 8'd1;
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      scan_valid <= 2'b00;
+    end else begin
+      scan_valid <= {scan_valid[0], scan_read & table_read_ready};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    scan_number[0] <= scan_issue[5:0];
+    scan_number[1] <= scan_number[0];
+    if (table_state != TABLE_SCAN) begin
+      scan_issue <= 7'd0;
+      scan_found <= 1'b0;
+    end else begin
+      if (scan_read & table_read_ready) begin
+        scan_issue <= scan_issue + 7'd1;
+      end
+      if (scan_match) begin
+        scan_found <= 1'b1;
+      end
+    end
+  end
+
+  // Update the overrun count or armed bit in place
+  always_comb begin
+    rmw_write = scan_write;
+    rmw_data = scan_write_data;
     if ((table_state == TABLE_DATA) & (table_op == OP_ARMED)) begin
       rmw_write = read_enable;
+      rmw_data = table_read_data;
       rmw_data[17] = 1'b1;
     end
   end
 
-  // Write the sweep, the updates and the configuration
-  always_comb begin
-    table_write_valid = 1'b0;
-    table_write_addr = table_channel;
-    table_write_data = rmw_data;
+  // Write the sweep, the updates and the configuration, one cycle later
+  // A read taken in that cycle sees the write through the port's bypass.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      table_write_valid <= 1'b0;
+    end else begin
+      table_write_valid <= (table_state == TABLE_SWEEP) | rmw_write | config_table_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (table_state == TABLE_SWEEP) begin
-      table_write_valid = 1'b1;
-      table_write_addr = sweep_count;
-      table_write_data = '0;
+      table_write_addr <= sweep_count;
+      table_write_data <= '0;
     end else if (rmw_write) begin
-      table_write_valid = 1'b1;
-    end else if (config_table_write) begin
-      table_write_valid = 1'b1;
-      table_write_addr = config_channel;
-      table_write_data = config_table_data;
+      table_write_addr <= scan_write ? scan_write_channel : table_channel;
+      table_write_data <= rmw_data;
+    end else begin
+      table_write_addr <= config_channel;
+      table_write_data <= config_table_data;
     end
   end
 
@@ -428,11 +502,20 @@ module acton_channels #(
   assign walk_end = ({1'b0, walk_pointer} == ring_last);
   assign walk_channel = config_channel;
 
-  assign config_table_write = (config_state == CONFIG_TABLE) & !rmw_write;
+  // Write the entry only while the sequencer is idle, so no update competes with it
+  assign config_table_write = (config_state == CONFIG_TABLE) & (table_state == TABLE_IDLE);
   assign config_table_data = new_enable ? {10'd0, 1'b0, 1'b1, new_size, new_base}
                                         : {2'd0, old_overrun, 1'b0, 1'b0, new_size, new_base};
-  assign enable_done = config_table_write & new_enable;
-  assign disable_done = config_table_write & !new_enable;
+  // Set up the channel's pointers in the cycle after its entry is written
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      enable_done <= 1'b0;
+      disable_done <= 1'b0;
+    end else begin
+      enable_done <= config_table_write & new_enable;
+      disable_done <= config_table_write & !new_enable;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -611,7 +694,6 @@ module acton_channels #(
     logic [7:0]  recheck_slot;
     logic        recheck_pending;
     logic        verify_issue;
-    logic        overrun_pending;
     logic        event_pending;
     logic [5:0]  event_number;
     logic [7:0]  selected_head;
@@ -630,7 +712,24 @@ module acton_channels #(
     end
 
     // Pick a ready channel round robin
-    assign pick = rotate_pick(ready, pick_mask);
+    // The ready bits at or above the mask go below a second copy, so one
+    // find-first gives the pick and its prefix gives the next mask.
+    logic [127:0] doubled;
+    logic [127:0] doubled_spread;
+    logic [127:0] doubled_above;
+    logic [127:0] doubled_first;
+
+    always_comb begin
+      doubled = {ready, ready & pick_mask};
+      doubled_spread = doubled;
+      for (int step = 1; step < 128; step = step * 2) begin
+        doubled_spread = doubled_spread | (doubled_spread << step);
+      end
+      doubled_above = doubled_spread << 1;
+      doubled_first = doubled & ~doubled_above;
+    end
+
+    assign pick = doubled_first[63:0] | doubled_first[127:64];
     assign look_advance = !look_valid | deliver;
     assign pick_load = !pick_valid | look_advance;
 
@@ -646,7 +745,7 @@ module acton_channels #(
         if (pick_load) begin
           pick_valid <= |ready;
           if (|ready) begin
-            pick_mask <= above(pick);
+            pick_mask <= doubled_above[63:0] | doubled_above[127:64];
           end
         end
       end
@@ -686,9 +785,10 @@ module acton_channels #(
     // Deliver the head slot once there is room for its line
     // A completion that lands after the lookup also counts for the next slot,
     // while the delivery waits and in the cycle that it goes.
-    assign space_free = ({1'b0, reads_in_flight} + {3'b000, message_valid}) < {2'b00, message_space};
+    // A line pushed this cycle still counts in flight and not yet in the space
+    assign space_free = reads_in_flight < {1'b0, message_space};
     assign deliver = look_valid & space_free & record_read_ready & !read_waiting
-                   & !overrun_pending & !event_pending & !(look_end & wrap_busy);
+                   & !event_pending & !(look_end & wrap_busy);
     assign deliver_wrap = deliver & look_end;
     assign next_full = look_next_full | (complete_full & (complete_number == look_next));
 
@@ -738,24 +838,45 @@ module acton_channels #(
     assign event_state = 4'd0;
     assign event_channel = event_number;
 
-    // Count the overrun in the channel table
+    // Queue overrun slots for the table scan
+    logic [7:0] overrun_queue [4];
+    logic [1:0] overrun_head;
+    logic [1:0] overrun_tail;
+    logic [2:0] overrun_count;
+    logic       overrun_push_one;
+    logic       overrun_push_two;
+    logic [2:0] overrun_pushes;
+
+    assign overrun_push_one = overrun_decided_valid & (overrun_count < 3'd4);
+    assign overrun_push_two = overrun_filled_valid
+                            & (overrun_count + {2'b00, overrun_push_one} < 3'd4);
+    assign overrun_pushes = {2'b00, overrun_push_one} + {2'b00, overrun_push_two};
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        overrun_pending <= 1'b0;
-      end else if (event_pending & event_overrun) begin
-        overrun_pending <= 1'b1;
-      end else if (table_taken & (table_next_op == OP_OVERRUN)) begin
-        overrun_pending <= 1'b0;
+        overrun_head <= 2'd0;
+        overrun_tail <= 2'd0;
+        overrun_count <= 3'd0;
+      end else begin
+        overrun_tail <= overrun_tail + overrun_pushes[1:0];
+        if (overrun_done) begin
+          overrun_head <= overrun_head + 2'd1;
+        end
+        overrun_count <= overrun_count + overrun_pushes - {2'b00, overrun_done};
       end
     end
 
     always_ff @(posedge clk) begin
-      if (event_pending & event_overrun) begin
-        overrun_channel <= event_number;
+      if (overrun_push_one) begin
+        overrun_queue[overrun_tail] <= overrun_decided_slot;
+      end
+      if (overrun_push_two) begin
+        overrun_queue[overrun_tail + {1'b0, overrun_push_one}] <= overrun_filled_slot;
       end
     end
 
-    assign overrun_request = overrun_pending;
+    assign overrun_request = (overrun_count != 3'd0);
+    assign overrun_slot = overrun_queue[overrun_head];
 
     // Track reads until their lines reach the NIC port
     always_ff @(posedge clk) begin
@@ -995,7 +1116,7 @@ module acton_channels #(
     logic [7:0]    intake_next;
     logic [63:0]   pending;
     logic [63:0]   release_pick;
-    logic [63:0]   release_blocked;
+    logic          stage_two_filled;
     logic          stage_one_valid;
     logic [63:0]   stage_one_channel;
     logic          stage_two_valid;
@@ -1063,14 +1184,14 @@ module acton_channels #(
                         | ((intake_state == INTAKE_ADVANCE) & !intake_end);
     assign intake_same = (intake_state == INTAKE_ADVANCE) & (intake_channel == intake_number);
     assign intake_blocked = (release_wrap_busy & (release_wrap_owner == intake_channel))
-                          | (stage_two_valid & (stage_two_channel == intake_channel));
+                          | (release_wrap & (stage_two_channel == intake_channel));
 
     always_ff @(posedge clk) begin
       if (intake_latch) begin
         intake_number <= intake_channel;
         if (intake_same) begin
           intake_slot <= intake_next;
-          intake_ok <= enabled[intake_channel] & (intake_next != release_slot[intake_channel]);
+          intake_ok <= enabled[intake_number] & (intake_next != release_slot[intake_number]);
         end else begin
           intake_slot <= tail[intake_channel];
           intake_ok <= enabled[intake_channel] & !full[intake_channel];
@@ -1117,18 +1238,20 @@ module acton_channels #(
       finish_number <= finish_slot;
     end
 
-    // Leave out the channel whose intake is moving its tail
     assign release_idle = !stage_one_valid & !stage_two_valid & !release_wrap_busy;
-    assign release_blocked = {63'd0, intake_state != INTAKE_IDLE} << intake_number;
-    assign release_pick = rotate_pick(pending & ~release_blocked, 64'd0);
+    assign release_pick = rotate_pick(pending, 64'd0);
 
     // Look up the slot at the release pointer, then decide
+    // The ring's fill is taken in the same cycle as the lookup, because a
+    // tail moving later can only cover slots whose credits are still out.
     assign other_request = stage_two_valid & !stage_two_looked;
     assign other_slot = stage_two_slot;
+    // A release that wraps waits for the channel's intake, which would
+    // otherwise judge the ring full against the pointer being fetched.
     assign release_decide = stage_two_valid & stage_two_looked & result_other
-                          & !((intake_state != INTAKE_IDLE) & (intake_number == stage_two_channel));
-    assign release_free = result_idle
-                        & ((tail[stage_two_channel] != stage_two_slot) | full[stage_two_channel]);
+                          & !(result_end & (intake_state != INTAKE_IDLE)
+                              & (intake_number == stage_two_channel));
+    assign release_free = result_idle & stage_two_filled;
     assign release_now = release_decide & release_free;
     assign release_wrap = release_now & result_end;
     assign release_wrap_done = wrap_done & !table_client;
@@ -1152,6 +1275,12 @@ module acton_channels #(
           stage_two_valid <= release_decide ? 1'b0 : stage_two_valid;
           stage_two_looked <= 1'b0;
         end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (lookup_other) begin
+        stage_two_filled <= (tail[stage_two_channel] != stage_two_slot) | full[stage_two_channel];
       end
     end
 
@@ -1231,15 +1360,16 @@ module acton_channels #(
         end
       end
 
+      // A release and an intake together leave the fill unchanged, so never full
       always_ff @(posedge clk) begin
         if (!rst_n) begin
           full[c] <= 1'b0;
         end else if (enable_done & (config_channel == 6'(c))) begin
           full[c] <= 1'b0;
-        end else if (intake_here) begin
-          full[c] <= (intake_next == release_slot[c]);
         end else if (release_now & (stage_two_channel == 6'(c))) begin
           full[c] <= 1'b0;
+        end else if (intake_here) begin
+          full[c] <= (intake_next == release_slot[c]);
         end
       end
     end
@@ -1270,7 +1400,7 @@ module acton_channels #(
     assign armed_valid = 1'b0;
     assign armed_channel = 6'd0;
     assign overrun_request = 1'b0;
-    assign overrun_channel = 6'd0;
+    assign overrun_slot = 8'd0;
     assign armed_request = 1'b0;
     assign verify_request = 1'b0;
     assign armed_request_channel = 6'd0;

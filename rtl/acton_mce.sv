@@ -8,13 +8,16 @@ module acton_mce #(
   input  logic         hclk,
   input  logic         ahb_hresetn,
 
+  // The scan stage connects the shift clocks, scan_mode and the chains.
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic         shift_clk0,
   input  logic         shift_clk1,
   input  logic         shift_clk2,
   input  logic         shift_clk3,
   input  logic         scan_mode,
-  input  logic         scan_en,
   input  logic [31:0]  scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic         scan_en,
   output logic [31:0]  scan_out,
 
   input  logic         lnk_rx_req_valid,
@@ -74,12 +77,6 @@ module acton_mce #(
   output logic [31:0]  ahb_hrdata,
   output logic         ahb_irq
 );
-
-  // Scan stitching connects these later
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [37:0] scan_unread;
-  assign scan_unread = {shift_clk0, shift_clk1, shift_clk2, shift_clk3, scan_mode, scan_in, 1'b0};
-  /* verilator lint_on UNUSEDSIGNAL */
 
   assign scan_out = 32'd0;
 
@@ -266,7 +263,10 @@ module acton_mce #(
   logic [7:0]   event_slot [2];
   logic [3:0]   event_state [2];
   logic [5:0]   event_channel [2];
-  logic         event_overrun [2];
+  logic         overrun_decided_valid;
+  logic [7:0]   overrun_decided_slot;
+  logic         overrun_filled_valid;
+  logic [7:0]   overrun_filled_slot;
   logic         record_read_valid;
   logic [7:0]   record_read_slot;
   logic         record_read_ready;
@@ -557,7 +557,11 @@ module acton_mce #(
     .intake_slot                 (allocate_slot),
     .intake_grant                (allocate_grant),
     .protocol_errors             (tracker_errors),
-    .overrun                     (overrun)
+    .overrun                     (overrun),
+    .overrun_decided_valid       (overrun_decided_valid),
+    .overrun_decided_slot        (overrun_decided_slot),
+    .overrun_filled_valid        (overrun_filled_valid),
+    .overrun_filled_slot         (overrun_filled_slot)
   );
 
   //--------------------------------------------------------------------
@@ -587,7 +591,6 @@ module acton_mce #(
     .event_slot         (event_slot[0]),
     .event_state        (event_state[0]),
     .event_channel      (event_channel[0]),
-    .event_overrun      (event_overrun[0]),
     .need_valid         (h2n_need_valid),
     .need_slot          (h2n_need_slot),
     .need_kind          (h2n_need_kind),
@@ -641,7 +644,6 @@ module acton_mce #(
     .event_slot         (event_slot[1]),
     .event_state        (event_state[1]),
     .event_channel      (event_channel[1]),
-    .event_overrun      (event_overrun[1]),
     .need_valid         (n2h_need_valid),
     .need_slot          (n2h_need_slot),
     .need_kind          (),
@@ -710,7 +712,10 @@ module acton_mce #(
     .event_slot                   (event_slot[0]),
     .event_state                  (event_state[0]),
     .event_channel                (event_channel[0]),
-    .event_overrun                (event_overrun[0]),
+    .overrun_decided_valid        (overrun_decided_valid),
+    .overrun_decided_slot         (overrun_decided_slot),
+    .overrun_filled_valid         (overrun_filled_valid),
+    .overrun_filled_slot          (overrun_filled_slot),
     .complete_valid               (h2n_complete_valid),
     .complete_slot                (h2n_complete_slot),
     .complete_state               (h2n_complete_state),
@@ -781,7 +786,10 @@ module acton_mce #(
     .event_slot                   (event_slot[1]),
     .event_state                  (event_state[1]),
     .event_channel                (event_channel[1]),
-    .event_overrun                (event_overrun[1]),
+    .overrun_decided_valid        (1'b0),
+    .overrun_decided_slot         (8'd0),
+    .overrun_filled_valid         (1'b0),
+    .overrun_filled_slot          (8'd0),
     .complete_valid               (1'b0),
     .complete_slot                (8'd0),
     .complete_state               (4'd0),

@@ -50,6 +50,9 @@ module acton_nic_port (
 
   logic [517:0] rx_buffer [2];
   logic         rx_head;
+  logic         rx_data_head;
+  logic         rx_buffered;
+  logic         rx_data_buffered;
   logic [1:0]   rx_count;
   logic [1:0]   rx_count_next;
   logic         rx_consume;
@@ -119,25 +122,32 @@ module acton_nic_port (
 
   assign rx_taken = rx_valid_q & rx_ready_q;
 
-  // Offer the oldest message
-  assign in_valid = (rx_count != 2'd0) | rx_taken;
-  assign in_channel = (rx_count != 2'd0) ? rx_buffer[rx_head][517:512] : rx_channel_q;
-  assign in_data = (rx_count != 2'd0) ? rx_buffer[rx_head][511:0] : rx_data_q;
+  // Offer the oldest message. The wide data select has its own copies of the buffer
+  // state, so that valid and channel stay clear of its 512-bit fanout.
+  assign in_valid = rx_buffered | rx_taken;
+  assign in_channel = rx_buffered ? rx_buffer[rx_head][517:512] : rx_channel_q;
+  assign in_data = rx_data_buffered ? rx_buffer[rx_data_head][511:0] : rx_data_q;
   assign rx_consume = in_valid & in_ready;
 
   // Buffer untaken messages
-  assign rx_pop = rx_consume & (rx_count != 2'd0);
-  assign rx_push = rx_taken & ~(rx_consume & (rx_count == 2'd0));
+  assign rx_pop = rx_consume & rx_buffered;
+  assign rx_push = rx_taken & ~(rx_consume & ~rx_buffered);
   assign rx_count_next = rx_count + 2'(rx_push) - 2'(rx_pop);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rx_head <= 1'b0;
+      rx_data_head <= 1'b0;
       rx_count <= 2'd0;
+      rx_buffered <= 1'b0;
+      rx_data_buffered <= 1'b0;
     end else begin
       rx_count <= rx_count_next;
+      rx_buffered <= rx_count_next != 2'd0;
+      rx_data_buffered <= rx_count_next != 2'd0;
       if (rx_pop) begin
         rx_head <= ~rx_head;
+        rx_data_head <= ~rx_data_head;
       end
     end
   end

@@ -12,6 +12,8 @@ module acton_slot_table #(
   output logic [3:0]  select_state,
   output logic        delivery_now,
 
+  // The N2H table drops the top bit of the states it is given.
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic        decision_valid,
   input  logic [7:0]  decision_slot,
   input  logic [3:0]  decision_state,
@@ -19,6 +21,7 @@ module acton_slot_table #(
   input  logic        complete_valid,
   input  logic [7:0]  complete_slot,
   input  logic [3:0]  complete_state,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   input  logic        finish_valid,
   input  logic [7:0]  finish_slot,
@@ -27,7 +30,6 @@ module acton_slot_table #(
   input  logic [7:0]  event_slot,
   input  logic [3:0]  event_state,
   input  logic [5:0]  event_channel,
-  output logic        event_overrun,
 
   output logic        need_valid,
   output logic [7:0]  need_slot,
@@ -91,6 +93,9 @@ module acton_slot_table #(
 
   localparam bit H2N = (DIRECTION == 0);
 
+  // N2H states fit in three bits, so the fourth is not stored
+  localparam int STATE_BITS = H2N ? 4 : 3;
+
   logic [3:0] state [256];
   logic       ring_end [256];
   logic       full [256];
@@ -106,6 +111,7 @@ module acton_slot_table #(
 
   logic       snoop_valid_e2;
   logic [7:0] snoop_slot_e2;
+  logic       event_overrun;
   logic       request_valid;
   logic [7:0] request_slot;
   logic [1:0] request_kind;
@@ -174,7 +180,9 @@ module acton_slot_table #(
     logic       complete_hit;
     logic       finish_hit;
     logic       housekeeping_hit;
+    /* verilator lint_off UNUSEDSIGNAL */
     logic [3:0] early;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     assign decision_hit = decision_valid & (decision_slot == 8'(s));
     assign event_hit = event_valid & (event_slot == 8'(s));
@@ -195,17 +203,21 @@ module acton_slot_table #(
       end
     end
 
+    logic [STATE_BITS-1:0] stored;
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        state[s] <= IDLE;
+        stored <= STATE_BITS'(IDLE);
       end else if (decision_hit) begin
-        state[s] <= decision_state;
+        stored <= STATE_BITS'(decision_state);
       end else if (complete_hit) begin
-        state[s] <= complete_state;
+        stored <= STATE_BITS'(complete_state);
       end else begin
-        state[s] <= early;
+        stored <= STATE_BITS'(early);
       end
     end
+
+    assign state[s] = 4'(stored);
 
     always_ff @(posedge clk) begin
       if (config_take & (config_slot == 8'(s))) begin

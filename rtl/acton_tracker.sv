@@ -100,7 +100,11 @@ module acton_tracker #(
   output logic         intake_grant,
 
   output logic [2:0]   protocol_errors,
-  output logic         overrun
+  output logic         overrun,
+  output logic         overrun_decided_valid,
+  output logic [7:0]   overrun_decided_slot,
+  output logic         overrun_filled_valid,
+  output logic [7:0]   overrun_filled_slot
 );
 
   // Entry states
@@ -150,6 +154,14 @@ module acton_tracker #(
   logic [3:0]  entry_backoff [ENTRIES];
   logic        older [ENTRIES][ENTRIES];
 
+  // Entries allocated in the last cycle
+  logic [ENTRIES-1:0] aged_low;
+  logic [ENTRIES-1:0] aged_high;
+  logic [ENTRIES-1:0] allocated;
+  logic [7:0]         allocated_low_slot;
+  logic [1:0]         allocated_high_kind;
+  logic [7:0]         allocated_high_slot;
+
   // Delivered state of a full or overrun slot
   function automatic logic [3:0] delivered(input logic [3:0] value);
     delivered = (value == OVER) | (value == OVER_P) ? FILL_NEED : ARMED;
@@ -158,12 +170,13 @@ module acton_tracker #(
   //--------------------------------------------------------------------
   // E1 alignment
 
-  logic        align_valid;
-  logic [1:0]  align_opcode;
-  logic [33:0] align_addr;
-  logic [7:0]  align_tag;
-  logic        align_h2n;
-  logic        align_n2h;
+  logic               align_valid;
+  logic [1:0]         align_opcode;
+  logic [7:0]         align_slot;
+  logic [7:0]         align_tag;
+  logic               align_h2n;
+  logic               align_n2h;
+  logic [ENTRIES-1:0] align_upper;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -173,10 +186,19 @@ module acton_tracker #(
     end
   end
 
+  // Compare the upper line bits a cycle ahead of the match
+  // An entry whose fields are written at this edge is left out, and so
+  // stays out of the match for one more cycle.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      align_upper[i] <= (entry_addr[i][33:8] == snoop_addr[33:8]) & !allocated[i];
+    end
+  end
+
   // Decode the windows, H2N first where both match
   always_ff @(posedge clk) begin
     align_opcode <= snoop_opcode;
-    align_addr <= snoop_addr;
+    align_slot <= snoop_addr[7:0];
     align_tag <= snoop_tag;
     align_h2n <= (snoop_addr[33:8] == window_base_h2n[33:8]);
     align_n2h <= (snoop_addr[33:8] == window_base_n2h[33:8])
@@ -184,9 +206,9 @@ module acton_tracker #(
   end
 
   assign h2n_snoop_valid = align_valid & align_h2n;
-  assign h2n_snoop_slot = align_addr[7:0];
+  assign h2n_snoop_slot = align_slot;
   assign n2h_snoop_valid = align_valid & align_n2h;
-  assign n2h_snoop_slot = align_addr[7:0];
+  assign n2h_snoop_slot = align_slot;
 
   //--------------------------------------------------------------------
   // E2 match
@@ -196,9 +218,12 @@ module acton_tracker #(
   logic [ENTRIES-1:0] waits_data;
 
   // Take the entries as ordered by the snoop, after the responses sampled with it
+  // An entry allocated in the last two cycles is left out while its fields
+  // are written; its slot state, written at the allocation, answers for it.
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      hit[i] = (entry_state[i] != ENTRY_FREE) & (entry_addr[i] == align_addr);
+      hit[i] = (entry_state[i] != ENTRY_FREE) & !allocated[i]
+             & align_upper[i] & (entry_addr[i][7:0] == align_slot);
       waits_data[i] = (entry_state[i] == ENTRY_WAIT_DATA);
     end
     for (int i = 0; i < ENTRIES; i++) begin
@@ -216,7 +241,7 @@ module acton_tracker #(
   logic               match_pending;
   logic               match_waits_data;
   logic [1:0]         match_opcode;
-  logic [33:0]        match_addr;
+  logic [7:0]         match_slot;
   logic [7:0]         match_tag;
   logic               match_h2n;
   logic               match_n2h;
@@ -237,13 +262,13 @@ module acton_tracker #(
 
   always_ff @(posedge clk) begin
     match_opcode <= align_opcode;
-    match_addr <= align_addr;
+    match_slot <= align_slot;
     match_tag <= align_tag;
     match_h2n <= align_h2n;
     match_n2h <= align_n2h;
   end
 
-  assign decision_slot = match_addr[7:0];
+  assign decision_slot = match_slot;
 
   //--------------------------------------------------------------------
   // Responses and data
@@ -284,6 +309,7 @@ module acton_tracker #(
   logic        data_held;
   logic [7:0]  data_held_tag;
   logic        data_retried;
+  logic        data_awaited;
 
   always_comb begin
     response_kind = KIND_ARM;
@@ -294,6 +320,7 @@ module acton_tracker #(
     data_held = 1'b0;
     data_held_tag = '0;
     data_retried = 1'b0;
+    data_awaited = 1'b0;
     for (int i = 0; i < ENTRIES; i++) begin
       if (response_tag == 8'(i)) begin
         response_kind = entry_kind[i];
@@ -306,6 +333,7 @@ module acton_tracker #(
         data_held = entry_held[i];
         data_held_tag = entry_held_tag[i];
         data_retried = entry_retried[i];
+        data_awaited = (entry_state[i] == ENTRY_WAIT_GO) | (entry_state[i] == ENTRY_WAIT_DATA);
       end
     end
   end
@@ -335,6 +363,25 @@ module acton_tracker #(
   assign h2n_complete_valid = data_completes;
   assign h2n_complete_slot = data_slot;
   assign h2n_complete_state = data_slot_state;
+  assign n2h_complete_valid = publish_completes;
+  assign n2h_complete_slot = response_slot;
+  assign n2h_complete_state = PUBLISHED;
+
+  // Write the line of a fill entry that has or is getting its GO
+  // The store write does not wait for the GO decode; a beat that turns out
+  // to be early leaves the slot FILLING, and the real data overwrites it.
+  assign fill_valid = data_valid & data_fill & data_awaited;
+  assign fill_slot = data_slot;
+
+  assign h2n_record_valid = data_completes & data_fill;
+  assign h2n_record_slot = data_slot;
+  assign h2n_record_tag = data_tag;
+  assign h2n_record_flags = {data_poison, data_held, data_retried};
+  assign n2h_record_valid = publish_completes;
+  assign n2h_record_slot = response_slot;
+  assign n2h_record_tag = response_tag;
+  assign n2h_record_flags = {2'b00, response_retried};
+
   // Return an evicted slot to idle one cycle later; no snoop answer depends on it
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -347,21 +394,6 @@ module acton_tracker #(
   always_ff @(posedge clk) begin
     h2n_finish_slot <= response_slot;
   end
-  assign n2h_complete_valid = publish_completes;
-  assign n2h_complete_slot = response_slot;
-  assign n2h_complete_state = PUBLISHED;
-
-  assign fill_valid = data_completes & data_fill;
-  assign fill_slot = data_slot;
-
-  assign h2n_record_valid = data_completes & data_fill;
-  assign h2n_record_slot = data_slot;
-  assign h2n_record_tag = data_tag;
-  assign h2n_record_flags = {data_poison, data_held, data_retried};
-  assign n2h_record_valid = publish_completes;
-  assign n2h_record_slot = response_slot;
-  assign n2h_record_tag = response_tag;
-  assign n2h_record_flags = {2'b00, response_retried};
 
   // Answer a held snoop once its data is written
   always_ff @(posedge clk) begin
@@ -378,47 +410,59 @@ module acton_tracker #(
 
   assign held_answer_opcode = RSP_I;
 
-  // Keep the completions for the next decision
+  // Keep the data completions for the next decision
   logic       complete_h2n_valid;
   logic [7:0] complete_h2n_slot;
   logic [3:0] complete_h2n_state;
-  logic       complete_n2h_valid;
-  logic [7:0] complete_n2h_slot;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       complete_h2n_valid <= 1'b0;
-      complete_n2h_valid <= 1'b0;
     end else begin
       complete_h2n_valid <= data_completes;
-      complete_n2h_valid <= publish_completes;
     end
   end
 
   always_ff @(posedge clk) begin
     complete_h2n_slot <= data_slot;
     complete_h2n_state <= data_slot_state;
-    complete_n2h_slot <= response_slot;
   end
 
   //--------------------------------------------------------------------
   // E3 decision
 
-  logic [2:0] matched_state;
-  logic       matched_held;
-  logic       matched_data;
+  logic [2:0]         matched_state;
+  logic [1:0]         matched_kind;
+  logic               matched_held;
+  logic               matched_data;
+  logic [3:0]         matched_fill_state;
+  logic [ENTRIES-1:0] data_named;
 
   // Read the matched entry as it stands now
   always_comb begin
     matched_state = ENTRY_FREE;
+    matched_kind = KIND_ARM;
     matched_held = 1'b0;
     for (int i = 0; i < ENTRIES; i++) begin
+      data_named[i] = (data_tag == 8'(i));
       if (match[i]) begin
         matched_state = matched_state | entry_state[i];
+        matched_kind = matched_kind | entry_kind[i];
         matched_held = matched_held | entry_held[i];
       end
     end
-    matched_data = |(match & data_hit);
+    matched_data = data_valid & (|(match & data_named)) & (matched_state == ENTRY_WAIT_DATA);
+  end
+
+  // Slot state after the matched entry's data is written in this cycle
+  always_comb begin
+    if (matched_kind != KIND_FILL) begin
+      matched_fill_state = matched_held ? FILLING : ARMED;
+    end else if (matched_held) begin
+      matched_fill_state = data_poison ? OVER_P : OVER;
+    end else begin
+      matched_fill_state = data_poison ? FULL_P : FULL;
+    end
   end
 
   // Answer at once when the awaited data has come, else hold the snoop
@@ -440,20 +484,17 @@ module acton_tracker #(
   always_comb begin
     if (match_h2n) begin
       slot_state = h2n_select_state;
-      if (complete_h2n_valid & (complete_h2n_slot == match_addr[7:0])) begin
+      if (complete_h2n_valid & (complete_h2n_slot == match_slot)) begin
         slot_state = complete_h2n_state;
       end
     end else begin
       slot_state = n2h_select_state;
-      if (complete_n2h_valid & (complete_n2h_slot == match_addr[7:0])) begin
-        slot_state = PUBLISHED;
-      end
     end
-    if (decided_valid & (decided_h2n == match_h2n) & (decided_slot == match_addr[7:0])) begin
+    if (decided_valid & (decided_h2n == match_h2n) & (decided_slot == match_slot)) begin
       slot_state = decided_state;
     end
     if (match_waits_data & matched_data) begin
-      slot_state = data_slot_state;
+      slot_state = matched_fill_state;
     end
     if (match_h2n & h2n_delivery_now) begin
       slot_state = delivered(slot_state);
@@ -519,7 +560,7 @@ module acton_tracker #(
 
   always_ff @(posedge clk) begin
     decided_h2n <= match_h2n;
-    decided_slot <= match_addr[7:0];
+    decided_slot <= match_slot;
     decided_state <= match_h2n ? h2n_decision_state : n2h_decision_state;
   end
 
@@ -537,8 +578,6 @@ module acton_tracker #(
   logic               scheduler_turn;
   logic [ENTRIES-1:0] allocate_low;
   logic [ENTRIES-1:0] allocate_high;
-  logic [ENTRIES-1:0] aged_low;
-  logic [ENTRIES-1:0] aged_high;
 
   // Keep an entry that a snoop matched until its decision
   always_comb begin
@@ -609,15 +648,14 @@ module acton_tracker #(
 
   logic [ENTRIES-1:0]     ready;
   logic [ENTRIES-1:0]     oldest_ready;
-  logic                   issue_found;
+  logic                   stage_load;
+  logic [ENTRIES-1:0]     issue_pick;
   logic [INDEX_WIDTH-1:0] issue_index;
   logic [1:0]             issue_kind;
-  logic [33:0]            issue_addr;
-  logic                   stage_load;
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      ready[i] = (entry_state[i] == ENTRY_READY) & !aged_low[i] & !aged_high[i];
+      ready[i] = (entry_state[i] == ENTRY_READY) & !allocated[i];
     end
     for (int i = 0; i < ENTRIES; i++) begin
       oldest_ready[i] = ready[i];
@@ -627,42 +665,45 @@ module acton_tracker #(
         end
       end
     end
-    issue_found = |ready;
-    issue_index = '0;
-    issue_kind = KIND_ARM;
-    issue_addr = '0;
-    for (int i = 0; i < ENTRIES; i++) begin
-      if (oldest_ready[i]) begin
-        issue_index = issue_index | INDEX_WIDTH'(i);
-        issue_kind = issue_kind | entry_kind[i];
-        issue_addr = issue_addr | entry_addr[i];
-      end
-    end
   end
 
-  assign stage_load = issue_found & (!request_valid | request_ready);
+  // Hold the picked entry as one bit an entry; its fields stay put while it waits
+  // Pick only while the link port holds a request credit, so that an entry
+  // back from a Retry cannot be overtaken in the register while credits are out.
+  assign stage_load = (|ready) & request_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       request_valid <= 1'b0;
+      issue_pick <= '0;
     end else if (stage_load) begin
       request_valid <= 1'b1;
+      issue_pick <= oldest_ready;
     end else if (request_ready) begin
       request_valid <= 1'b0;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (stage_load) begin
-      request_tag <= 8'(issue_index);
-      request_addr <= issue_addr;
-      case (issue_kind)
-        KIND_PUB: request_opcode <= REQ_ITOM;
-        KIND_EVICT: request_opcode <= REQ_EVICT;
-        default: request_opcode <= REQ_RDOWN;
-      endcase
+  // Read the picked entry's request
+  always_comb begin
+    issue_index = '0;
+    issue_kind = KIND_ARM;
+    request_addr = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (issue_pick[i]) begin
+        issue_index = issue_index | INDEX_WIDTH'(i);
+        issue_kind = issue_kind | entry_kind[i];
+        request_addr = request_addr | entry_addr[i];
+      end
     end
+    case (issue_kind)
+      KIND_PUB: request_opcode = REQ_ITOM;
+      KIND_EVICT: request_opcode = REQ_EVICT;
+      default: request_opcode = REQ_RDOWN;
+    endcase
   end
+
+  assign request_tag = 8'(issue_index);
 
   //--------------------------------------------------------------------
   // Entry updates
@@ -709,17 +750,17 @@ module acton_tracker #(
     end
 
     always_ff @(posedge clk) begin
-      if (allocate_low[i]) begin
+      if (aged_low[i]) begin
         entry_kind[i] <= KIND_FILL;
-        entry_slot[i] <= match_addr[7:0];
-        entry_addr[i] <= match_addr;
-      end else if (allocate_high[i]) begin
-        entry_kind[i] <= second_kind;
-        entry_slot[i] <= second_slot;
-        if (second_kind == KIND_PUB) begin
-          entry_addr[i] <= {window_base_n2h[33:8], second_slot};
+        entry_slot[i] <= allocated_low_slot;
+        entry_addr[i] <= {window_base_h2n[33:8], allocated_low_slot};
+      end else if (aged_high[i]) begin
+        entry_kind[i] <= allocated_high_kind;
+        entry_slot[i] <= allocated_high_slot;
+        if (allocated_high_kind == KIND_PUB) begin
+          entry_addr[i] <= {window_base_n2h[33:8], allocated_high_slot};
         end else begin
-          entry_addr[i] <= {window_base_h2n[33:8], second_slot};
+          entry_addr[i] <= {window_base_h2n[33:8], allocated_high_slot};
         end
       end else if (data_reuse[i]) begin
         entry_kind[i] <= KIND_FILL;
@@ -748,14 +789,24 @@ module acton_tracker #(
 
   // Age the entries one cycle after allocation, the decision's entry first
   // A new entry is kept from issue for that cycle, so the order still holds.
+  // Keep a separate copy for the match and the issue, to spare the age matrix's fan-out
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       aged_low <= '0;
       aged_high <= '0;
+      allocated <= '0;
     end else begin
       aged_low <= allocate_low;
       aged_high <= allocate_high;
+      allocated <= allocate_low | allocate_high;
     end
+  end
+
+  // Write a new entry's fields one cycle after its allocation
+  always_ff @(posedge clk) begin
+    allocated_low_slot <= match_slot;
+    allocated_high_kind <= second_kind;
+    allocated_high_slot <= second_slot;
   end
 
   for (genvar i = 0; i < ENTRIES; i++) begin : g_age_row
@@ -800,19 +851,34 @@ module acton_tracker #(
   logic       queue_pop;
   logic       queue_overflow;
   logic [2:0] reads_in_flight;
-  logic       forwarded;
 
   assign queue_push = decide_forward & (queue_count != 5'(QUEUE_DEPTH));
   assign queue_overflow = decide_forward & (queue_count == 5'(QUEUE_DEPTH));
 
   // Read a line only while the transmit data buffer has room for it
-  assign read_valid = (queue_count != 5'd0) & n2h_record_read_ready
-                    & ({1'b0, reads_in_flight} + {3'b000, forwarded} < {1'b0, forward_space});
-  assign queue_pop = read_valid & read_ready;
-  assign read_slot = queue_slot[queue_head];
-  assign read_meta = {queue_tag[queue_head], queue_slot[queue_head]};
+  // The store read is held in a register, because the store's ready and its
+  // macro enable are only a mux away from it.
+  assign queue_pop = (queue_count != 5'd0) & n2h_record_read_ready & !read_valid
+                   & ({1'b0, reads_in_flight} < {1'b0, forward_space});
   assign n2h_record_read_valid = queue_pop;
-  assign n2h_record_read_slot = read_slot;
+  assign n2h_record_read_slot = queue_slot[queue_head];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_valid <= 1'b0;
+    end else if (queue_pop) begin
+      read_valid <= 1'b1;
+    end else if (read_ready) begin
+      read_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_pop) begin
+      read_slot <= queue_slot[queue_head];
+      read_meta <= {queue_tag[queue_head], queue_slot[queue_head]};
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -820,7 +886,6 @@ module acton_tracker #(
       queue_tail <= 4'd0;
       queue_count <= 5'd0;
       reads_in_flight <= 3'd0;
-      forwarded <= 1'b0;
     end else begin
       if (queue_push) begin
         queue_tail <= queue_tail + 4'd1;
@@ -830,13 +895,12 @@ module acton_tracker #(
       end
       queue_count <= queue_count + 5'(queue_push) - 5'(queue_pop);
       reads_in_flight <= reads_in_flight + 3'(queue_pop) - 3'(read_response_valid);
-      forwarded <= read_response_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (queue_push) begin
-      queue_slot[queue_tail] <= match_addr[7:0];
+      queue_slot[queue_tail] <= match_slot;
       queue_tag[queue_tail] <= match_tag;
     end
   end
@@ -874,6 +938,22 @@ module acton_tracker #(
     end else begin
       protocol_errors <= {decide_error, data_error, response_error};
     end
+  end
+
+  // Name the overrun slots so the channel's count can follow
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      overrun_decided_valid <= 1'b0;
+      overrun_filled_valid <= 1'b0;
+    end else begin
+      overrun_decided_valid <= decide_overrun;
+      overrun_filled_valid <= data_completes & data_fill & data_held;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    overrun_decided_slot <= match_slot;
+    overrun_filled_slot <= data_slot;
   end
 
   // Send overruns one a cycle, since two can meet in one cycle
