@@ -463,8 +463,8 @@ module acton_mce_tb;
         silent = 0;
       end
       if (cycle > deadline) begin
-        fail($sformatf("traffic did not drain: NIC quiet %0d, H2N messages pending %0d, host %s", nic.quiet(),
-                       nic.pending_h2n(), host.summary()));
+        fail($sformatf("traffic did not drain: NIC quiet %0d, H2N messages pending %0d%s, host %s", nic.quiet(),
+                       nic.pending_h2n(), nic.pending_text(), host.summary()));
         return;
       end
     end

@@ -126,6 +126,18 @@ module acton_nic
     return total;
   endfunction
 
+  // Name the first missing H2N message of each channel
+  function automatic string pending_text();
+    string text;
+    text = "";
+    for (int c = 0; c < 64; c++) begin
+      if (h2n_expect[c].size() != 0) begin
+        text = {text, $sformatf(" ch %0d next %0d (%0d waiting)", c, h2n_delivered[c], h2n_expect[c].size())};
+      end
+    end
+    return text;
+  endfunction
+
   function automatic void reset_state();
     stalled = 0;
     presenting = 0;

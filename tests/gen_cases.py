@@ -42,6 +42,7 @@ class Script:
         self.stamp = 0x01000000
         self.completions = [0, 0]
         self.records = [{}, {}]
+        self.retakes = {}
 
     # Encoding
     def emit(self, op, a=0, b=0, c=0, d=0, e=0, note=""):
@@ -85,6 +86,8 @@ class Script:
             for slot in range(256):
                 if model.state[H2N][slot] == ref.FILLING:
                     model.complete_fill(slot)
+                    if slot in self.retakes:
+                        self.complete(H2N, slot, self.retakes.pop(slot), overrun=False, poison=False)
                 if model.state[N2H][slot] == ref.PUBLISHING:
                     model.publish(slot)
         if self.consumer_auto:
@@ -99,13 +102,20 @@ class Script:
                     if not channel.enable:
                         continue
                     slot = channel.base + channel.head
-                    if model.state[H2N][slot] == ref.FULL:
+                    if model.state[H2N][slot] in (ref.FULL, ref.OVER):
                         retake = slot in model.pending_retake
                         model.deliver(slot)
                         channel.head = (channel.head + 1) % channel.size
-                        if retake and not self.held:
-                            model.complete_fill(slot)
-                            self.complete(H2N, slot, number, overrun=True, poison=False)
+                        if retake:
+                            # The delivered message carries the overrun, and the retake completes later
+                            if slot in self.records[H2N]:
+                                sequence, owner, flags = self.records[H2N][slot]
+                                self.records[H2N][slot] = (sequence, owner, flags | 1)
+                            if self.held:
+                                self.retakes[slot] = number
+                            else:
+                                model.complete_fill(slot)
+                                self.complete(H2N, slot, number, overrun=False, poison=False)
                         moved = True
 
     def prologue(self, credits=(8, 8, 8)):
@@ -125,6 +135,7 @@ class Script:
         if assert_reset:
             self.completions = [0, 0]
             self.records = [{}, {}]
+            self.retakes = {}
             self.model.core_reset()
             self.model.ready = False
             self.held = False
@@ -224,6 +235,10 @@ class Script:
         self.completions[H2N] += count
         self.emit("STREAM_H2N", a=number, c=count, d=first, e=head)
         self.emit("EXPECT_H2N", a=number, b=start, c=first, d=count, note=f"stream of {count}")
+
+    def ring_slots(self, number, count):
+        channel = self.model.channels[H2N][number]
+        return [channel.base + (channel.head + i) % channel.size for i in range(count)]
 
     # Slot records
     def complete(self, direction, slot, number, overrun, poison):
@@ -612,11 +627,12 @@ def rings(script):
 
     script.step("nic burst")
     script.nic_ready(0)
-    for slot in range(11, 19):
+    burst = script.ring_slots(13, 12)
+    for slot in burst[:8]:
         script.store(slot)
     script.quiet(deliveries=False)
     script.hold(True)
-    for slot in range(19, 23):
+    for slot in burst[8:]:
         script.store(slot)
     script.quiet(allow_held=True, deliveries=False)
     script.release(back_to_back=True)

@@ -3,7 +3,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-build=build/bench
+build=${BENCH_BUILD:-build/bench}
 period_ns=1.0
 tests=(workload latency races rings overrun core_reset fabric_reset ecc regs shift)
 if [ $# -gt 0 ]; then
