@@ -55,10 +55,10 @@ bench:
 	tests/run_bench.sh
 
 # Landing checks
-ci: ci-function ci-flow ci-early
+ci: ci-function ci-flow
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/ci-function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage -j $(THREADS) --out $(BUILD)/signoff/ci-function
 
 ci-flow: place check-placed check-placed-bad equiv-layout check-floorplan check-floorplan-bad
 

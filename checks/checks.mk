@@ -5,10 +5,11 @@ CHECK_THREADS ?= 2
 CHECK_LAYOUT_ENV = DESIGN=$(LAYOUT_DESIGN) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(CHECK_THREADS)
 
 .PHONY: checks checks-bad check-vt check-vt-bad check-clock-tree check-clock-tree-bad \
-  check-reset-rtl check-reset-rtl-bad check-reset-netlist check-reset-netlist-bad
+  check-reset-rtl check-reset-rtl-bad check-reset-netlist check-reset-netlist-bad \
+  check-scan-shift check-scan-shift-bad
 
-checks: check-vt check-clock-tree check-reset-rtl check-reset-netlist
-checks-bad: check-vt-bad check-clock-tree-bad check-reset-rtl-bad check-reset-netlist-bad
+checks: check-vt check-clock-tree check-reset-rtl check-reset-netlist check-scan-shift check-floorplan-final
+checks-bad: check-vt-bad check-clock-tree-bad check-reset-rtl-bad check-reset-netlist-bad check-scan-shift-bad
 
 # Run a check that must fail on a bad case, and for the stated reason
 # $(1) case, $(2) command, $(3) log name, $(4) text the failure must print
@@ -87,3 +88,14 @@ check-reset-netlist: $(RESET_NETLIST) $(RTL_SIM) $(RESET_BENCH)
 check-reset-netlist-bad:
 	$(call reset_netlist_sources,tests/cases/reset_check_unreset_netlist.v,$(CHECKS_DIR)/reset_netlist_bad)
 	$(call expect_failure,tests/cases/reset_check_unreset_netlist.v,$(call reset_run,$(CHECKS_DIR)/reset_netlist_bad,netlist),reset_netlist_bad,$(RESET_UNKNOWN))
+
+# Scan shift through every chain of the routed netlist
+SCAN_SHIFT = $(PYTHON) tests/scan_shift/run.py --netlist $(PNR_DIR)/10_final.v --chains $(PNR_DIR)/scan_chains.json \
+  --build $(CHECKS_DIR)/scan_shift --threads $(CHECK_THREADS)
+
+check-scan-shift: $(PNR_DIR)/10_final.odb
+	$(SCAN_SHIFT)
+
+# The runner exits 0 only when the bench rejects the changed description
+check-scan-shift-bad: $(PNR_DIR)/10_final.odb
+	set -o pipefail; $(SCAN_SHIFT) --case tests/cases/scan_shift_swapped.json 2>&1 | tail -3

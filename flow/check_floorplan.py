@@ -157,10 +157,16 @@ def parse_entry(design, section, entry, units):
             design["wires"].add(layer)
 
 
+FILL = re.compile(r"^(FILLER|DECAP)\w*")
+
+
 def cell_area(report, design, sizes):
     area = 0.0
     missing = set()
     for master, _, _ in design["components"].values():
+        # Fill is not part of the design's area
+        if FILL.match(master):
+            continue
         if master in sizes:
             area += sizes[master][0] * sizes[master][1]
         else:

@@ -69,6 +69,11 @@ check-floorplan: $(PNR_DIR)/6_place.odb
 	$(FLOORPLAN_CHECK) --def $(PNR_DIR)/6_place.def --floorplan-def $(PNR_DIR)/1_floorplan.def \
 	  --chains $(PNR_DIR)/scan_chains.json
 
+# Floorplan, utilization and chains of the routed design
+check-floorplan-final: $(PNR_DIR)/10_final.odb
+	$(FLOORPLAN_CHECK) --def $(PNR_DIR)/10_final.def --floorplan-def $(PNR_DIR)/1_floorplan.def \
+	  --chains $(PNR_DIR)/scan_chains.json
+
 # The bad case must fail, or the check proves nothing
 check-floorplan-bad:
 	@echo "Checking tests/cases/floorplan_bad.def, which must fail"
