@@ -53,6 +53,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and the shift-clock multiplexers are inserted after the floorplan and stitched after global placement"
 
+# AHB-Lite inputs that the register slave has no use for
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_hmastlock", "ahb_htrans[0]"]
+reason = "every access is one word, so burst type, protection and lock change no response; NONSEQ and SEQ (htrans[1] high) are served alike, and IDLE and BUSY (htrans[1] low) are ignored alike"
+
 # Core reset
 [[crossing]]
 scheme = "reset"

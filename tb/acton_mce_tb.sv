@@ -304,12 +304,10 @@ module acton_mce_tb;
     join_none
   end
 
-  // Scan outputs stay low
-  always @(posedge clk) begin
-    if (scan_out !== 32'h0) begin
-      fail($sformatf("scan_out is %h", scan_out));
-    end
-  end
+  // Leave scan_out unjudged
+  // The chains are stitched in the layout, so scan_out is low in the RTL and
+  // carries chain data in the netlists. The scan shift simulation of the
+  // routed netlist checks the chains.
 
   // Outputs stay quiet in reset and in the sweep after it
   int reset_low_cycles;
@@ -634,9 +632,6 @@ module acton_mce_tb;
       pattern = {pattern[30:0], pattern[31] ^ pattern[21] ^ pattern[1] ^ pattern[0]};
       scan_in = pattern ^ {pattern[15:0], pattern[31:16]};
       #9.0;
-      if (scan_out !== 32'h0) begin
-        fail($sformatf("scan_out is %h in shift", scan_out));
-      end
     end
     #10.0;
     scan_en = 0;
