@@ -8,10 +8,14 @@ case, and the plan was fixed before the RTL was written. R1 to R17 come from
 the first pass. D1 to D6 come from a second pass over the same plan and were
 settled in the specification. No target was relaxed.
 
-The last column names the testbench run, protocol model or sign-off check
-that covers each row. *ACTON-MCE specification* gives the rules that the fixes
-introduced. A row whose covering run has not been made on the current design
-says so.
+The fifth column names the testbench run, protocol model or sign-off check
+that covers each row, and *ACTON-MCE specification* gives the rules that the
+fixes introduced. The status is that of the covering runs on commit 9af10cc.
+On that commit all ten testbench runs pass in the simulator (``make bench``),
+the design, bench and coverage groups of the sign-off command pass, and all 14
+runs of ``make model`` pass, each run of an earlier rule finding its
+counterexample. The full sign-off run of the layout has not been made on the
+current design, so the rows that rest on it stay open.
 
 .. list-table::
    :header-rows: 1
@@ -32,14 +36,14 @@ says so.
        size and status. Reads go first, writes queue with a same-address
        bypass.
      - pipeline model, ``test=workload``
-     - not run yet
+     - passes
    * - R2
      - Snoop decision, response completion and NIC handshake share one
        slot-state write a cycle, and a lost FULL write stops delivery.
      - serious
      - One write port per source and a fixed order when two meet on one slot.
      - pipeline model, ``test=workload``, ``test=races``
-     - not run yet
+     - passes
    * - R3
      - ``GO`` for an ``ItoM`` and a consumer's snoop in one cycle are applied
        in the wrong order, so the engine and the consumer both own the line.
@@ -48,7 +52,7 @@ says so.
        edges, within six.
      - message model, pipeline model, ``test=races`` with ``GO`` and snoop
        at the same edge and one or two apart
-     - not run yet
+     - passes
    * - R4
      - A credit returned for each freed N2H slot lets the NIC overwrite an
        older slot that is still unread.
@@ -56,7 +60,7 @@ says so.
      - A release pointer returns credits in ring order over contiguous free
        slots.
      - ``test=rings`` with out-of-order consumer reads
-     - not run yet
+     - passes
    * - R5
      - A ``GO`` with data for an H2N slot cannot find its channel.
      - serious
@@ -64,14 +68,14 @@ says so.
        completion needs no channel. N2H records take the channel from a
        per-slot map in registers.
      - ``test=rings`` with unequal ring sizes, ``test=workload``
-     - not run yet
+     - passes
    * - R6
      - 34 tracker entries sized from a 66-cycle life give 15.5 B/ns, below 16.
      - serious
      - Entry life counted from allocation to reuse (about 70 cycles), at
        least 38 entries, the measured throughput decides.
      - ``test=workload`` throughput figures against the goals
-     - not run yet
+     - passes, 18.54 B/ns H2N and 16.20 B/ns N2H
    * - R7
      - After an overrun the slot is re-armed without its line, so no snoop
        ever comes and the channel stops.
@@ -79,7 +83,7 @@ says so.
      - Overrun counted and marked, the line retaken with ``RdOwn`` after the
        stored message is delivered.
      - ``test=overrun``, message model
-     - not run yet
+     - passes
    * - R8
      - An AHB read of a core register during a long core reset holds
        ``hreadyout`` low for the whole reset.
@@ -87,21 +91,21 @@ says so.
      - A core-ready level synchronized into ``hclk``, ERROR at once while it
        is low.
      - ``test=core_reset``
-     - not run yet
+     - passes
    * - R9
      - After a short fabric reset a stale acknowledge ends the next read with
        the previous register's data.
      - serious
      - The fabric side leaves reset waiting for the acknowledge to be low.
      - ``test=fabric_reset``
-     - not run yet
+     - passes
    * - R10
      - A producer that writes while its channel is still arming loses the
        message as arming data, and the ring waits forever.
      - serious
      - A per-channel armed bit and interrupt, and producers start after it.
      - ``test=overrun`` enabling a channel in mid-traffic
-     - not run yet
+     - passes
    * - R11
      - ``scan_en`` timed against ``shift_clk0`` reaches group 1 flops that
        capture 2.5 ns later, about -2.7 ns of setup slack.
@@ -109,7 +113,7 @@ says so.
      - ``scan_en`` constrained against each group's own clock, cross-clock
        paths through it cut with a written reason.
      - sign-off timing in shift at SS and FF
-     - not run yet
+     - full sign-off run pending
    * - R12
      - Sign-off adds the required macro power to the Liberty power of a free
        running macro clock, 19 to 38 mW too much.
@@ -118,13 +122,13 @@ says so.
        figures become the required power less the Liberty power at RTL
        freeze.
      - sign-off power and IR drop, both modes
-     - not run yet
+     - full sign-off run pending
    * - R13
      - Macro clock pins on no group multiplexer are unclocked in shift.
      - minor
      - Each macro joins the shift group of its region.
      - sign-off timing in shift
-     - not run yet
+     - full sign-off run pending
    * - R14
      - Transmit credits returned while the engine's reset synchronizer
        settles are lost.
@@ -132,7 +136,7 @@ says so.
      - The partner returns transmit credits only after the engine's first
        receive credit.
      - ``test=core_reset``
-     - not run yet
+     - passes
    * - R15
      - N2H credits of published messages are never returned after a core
        reset, and the ring runs out of credits.
@@ -140,37 +144,38 @@ says so.
      - The NIC clears its N2H credits on ``rst_n``, and an enable grants the
        ring size.
      - ``test=core_reset``
-     - not run yet
+     - passes
    * - R16
      - The ceiling of twice the planned cells lets synthesis grow to three
        times the estimate unnoticed.
      - minor
      - None. Synthesis settings alone move the count by half, so the ceiling
-       stays. Trial synthesis then showed the block at about 2.6 times the
-       estimate, so the planned count was corrected to about 130,000 placed
-       cells. The synthesized count stays within the 150,000 that sign-off
-       accepts.
+       stays. Trial synthesis then put the block at about 113,000 cells, 2.3
+       times the estimate, so the planned count was corrected to about
+       130,000 placed cells. The synthesized count stays within the 150,000
+       that sign-off accepts.
      - placed-cell figure in every run record
-     - not run yet
+     - full sign-off run pending
    * - R17
      - The macros have only a typical view, so sign-off derates the 218 ps
        read to 240 ps.
      - minor
      - The budget uses 240 ps and macro timing figures are estimates.
      - sign-off timing
-     - not run yet
+     - full sign-off run pending
    * - D1
      - A snoop matched against an entry whose data completes before the
        decision is held in a released entry and never answered. A delivery
        between match and decision leaves an overrun without its ``RdOwn``.
      - serious
-     - The engine's own updates at E2 and E3 (data completion, delivery,
-       intake, read-out, grant) are forwarded into the decision, link
-       responses sampled after the snoop are not, and a matched entry is not
-       reallocated before the decision.
+     - Data completions, H2N deliveries and the previous decision applied at
+       E2 and E3 are forwarded into the decision, and grants and
+       configuration writes wait for it. A ``GO`` or ``Retry`` sampled after
+       the snoop is not forwarded. A matched entry stays allocated until the
+       decision.
      - pipeline model and its case 1 runs, ``test=races`` with data, ``GO``
        and a delivery between match and decision
-     - not run yet
+     - passes
    * - D2
      - A snoop that finds the tracker full either waits, which deadlocks a
        producer whose stores complete in order, or is answered and loses its
@@ -180,7 +185,7 @@ says so.
        and the scheduler issues it when an entry frees.
      - both models and their case 2 runs, ``test=races`` with the tracker
        full
-     - not run yet
+     - passes
    * - D3
      - An N2H slot freed at the snoop decision while its data waits for a
        link data credit is refilled by the NIC, and the new message is sent
@@ -190,7 +195,7 @@ says so.
        buffer, and only then is it freed and its credit returned.
      - both models and their case 3 runs, ``test=rings`` with a long
        data-credit stall
-     - not run yet
+     - passes
    * - D4
      - A burst of NIC deliveries and link data beats overflows the two-entry
        write queue of a slot store, and a message is lost.
@@ -198,22 +203,24 @@ says so.
      - A write that finds the queue full takes the port and stalls the read.
      - pipeline model and its case 4 run, ``test=rings`` with bursts after
        ``nic_tx_ready`` was held low
-     - not run yet
+     - passes
    * - D5
      - After a core reset a ``GO`` and data for an old request complete a new
        request that reuses its tag.
      - serious
-     - None in the engine, which cannot tell old tags from new. The host
-       must drop the engine's outstanding requests and take back its lines
-       on ``rst_n``.
+     - None in the engine, which cannot tell old tags from new. The
+       specification makes it a rule of the host, which on ``rst_n``
+       discards the engine's outstanding requests and takes back its lines
+       before link traffic restarts.
      - message model and its case 5 run, ``test=core_reset`` with requests
        held at the home across the reset
-     - not run yet
+     - passes
    * - D6
      - A separate 50 um bump grid for each rail assumes twice the bumps that
        the required pitch allows, so IR drop is judged on the wrong grid.
      - serious
-     - VDD and VSS alternate on one shared 50 um grid, and the M8 and M9
-       mesh and the sign-off feed points follow it.
+     - VDD and VSS alternate on one shared 50 um checkerboard grid, and the
+       M8 and M9 mesh and the sign-off feed points follow it. The current
+       floorplan has 27 bumps (13 VDD, 14 VSS) and 216 M9 feed points.
      - sign-off IR drop in function and shift
-     - not run yet
+     - full sign-off run pending

@@ -5,10 +5,11 @@ ACTON-MCE interface
 ``acton_mce`` has four interfaces: the coherent link on the west edge, the
 message port to the NIC cluster on the south edge, an AHB-Lite subordinate on
 the fabric clock and the clock, reset and scan ports on the north edge. Every
-input is registered at the port with no logic ahead of the flop, and every
-output comes straight from a flop. A valid/ready transfer takes place when
-both are high at a rising edge. The behaviour behind the ports is specified in
-*ACTON-MCE specification*.
+output comes straight from a flop. Every input is registered at the port with
+no logic ahead of the flop, except ``nic_tx_ready`` and the AHB address-phase
+inputs, which reach their flops through a little logic. A valid/ready transfer
+takes place when both are high at a rising edge. The behaviour behind the ports
+is specified in *ACTON-MCE specification*.
 
 The top has one parameter, ``TRACKER_ENTRIES`` (16 to 48, default 38), which
 sets the number of tracker entries and so the range of request tags.
@@ -436,8 +437,10 @@ Link messages
 The engine never sends ``lnk_tx_req`` code 3 or ``lnk_tx_rsp`` codes 2 and 3.
 ``GO`` must come in the same cycle as its data beat or before it, never after
 it. The host must deliver the response to a request no later than any later
-request for the same line. It must answer an ``Evict`` with ``GO`` even when it
-has already taken the line back with a snoop.
+request for the same line, and it must serve the requests for one line in the
+order in which they reach it. It must send no response for a line while a
+snoop of that line waits for the engine's answer. It must answer an ``Evict``
+with ``GO`` even when it has already taken the line back with a snoop.
 
 The engine orders the responses by the edge at which it samples them. A
 ``GO`` or ``Retry`` sampled at the same edge as a snoop of the same line, or
@@ -503,15 +506,16 @@ NIC port rules
 ``nic_tx_valid`` is high and ``nic_tx_ready`` is low. H2N messages of one
 channel leave in ring order, and channels that are ready at the same time are
 served in round-robin order. A message leaves its slot, which is then armed
-again, when it is read for the NIC port. The port's output register and skid
-buffer can hold two such messages before the ``nic_tx`` handshake, so a
-producer write to a slot whose message waits there is not an overrun.
+again, when its delivery takes the slot record read, a few cycles before the
+line reaches ``nic_tx``. The port's output register and skid buffer can hold
+two such messages before the ``nic_tx`` handshake, so a producer write to a
+slot whose message waits there is not an overrun.
 
 The NIC may raise ``nic_rx_valid`` for a channel only while it holds a credit
 for it, and uses one credit per message. ``nic_rx_ready`` is a register, and
 the NIC must hold the message while valid is high and ready is low. Behind
 the port a two-entry buffer feeds the intake, which takes one message at most
-every three cycles, so ready can be low for a few cycles after a transfer.
+every two cycles, so ready can be low for a few cycles after a transfer.
 
 The engine returns one credit a cycle at most on ``nic_rx_credit_valid``.
 When you enable an N2H channel, the engine returns credits for the channel's
@@ -706,8 +710,9 @@ a core reset every entry reads zero.
      - Every slot of the H2N ring is armed
    * - 25:18
      - ``overrun_count``
-     - Overrun messages of the H2N channel delivered since it was enabled,
-       saturating at 255
+     - Overruns of the H2N channel since it was enabled, saturating at 255.
+       The count follows ``ERR_OVERRUN`` within about 70 cycles. An overrun
+       that finds four others waiting to be added is not added.
    * - 27:26
      -
      - Read 0
@@ -827,7 +832,8 @@ samples the input.
      - The snoop is answered from the state before the response (``RspI``
        with the entry unchanged), and the response then applies. An N2H slot
        becomes ``PUBLISHED``, and an H2N hand-off that also gets its data
-       becomes ``FULL`` without an overrun.
+       becomes ``FULL`` without an overrun. A home that keeps the rules under
+       Link messages never sends such a response.
    * - ``GO`` before the snoop, data beat after it
      - If the data is sampled no more than two edges after the snoop, the
        snoop is decided from the completed slot (an overrun for a hand-off,
@@ -838,9 +844,15 @@ samples the input.
        snoop to an entry that holds one is a protocol error.
    * - Two sources on one slot in one cycle
      - Completion applies first, NIC delivery or intake second, the snoop
-       decision last. Scheduler grants, read-out completion and
-       configuration apply only to a slot still in the state that they
-       expect.
+       decision last. Scheduler grants and configuration apply only to a
+       slot still in the state that they expect, and they wait while a
+       snoop to the slot is between alignment and decision. An ``Evict``
+       completion or an N2H read-out never meets another source on its
+       slot.
+   * - A snoop of a slot whose request was allocated in the two cycles
+       before its match
+     - Answered ``RspI`` without change, as for an entry waiting for
+       ``GO``, because the request has not left the engine yet.
    * - H2N delivery and a snoop on one slot
      - A snoop decided in the cycle of the delivery's slot update, or later,
        sees ``ARMED``. It is answered ``RspI`` with a new ``RdOwn`` and is
@@ -850,6 +862,15 @@ samples the input.
    * - A snoop while the tracker is full
      - Answered at the normal latency. The ``RdOwn`` that it needs is
        recorded as ``FILL_NEED`` and issued when an entry frees.
+   * - Several tracker entries ready to issue
+     - The oldest goes first. An entry is picked only while a transmit
+       request credit is held, so a retried entry, which keeps its age,
+       waits behind at most the one request already picked.
+   * - Two overruns in one cycle (a snoop decision and a held snoop whose
+       data is written)
+     - Both are counted in ``ERR_OVERRUN``, one a cycle. Each is added to
+       its channel's count unless four others already wait for the table
+       scan.
    * - A read and a queued write on one macro address
      - The read returns the newest queued data, also for a write presented
        in the same cycle as the read.
@@ -870,9 +891,9 @@ samples the input.
      - A fabric register answers at once. A core register access waits until
        the acknowledge has been low for six ``hclk`` cycles, then proceeds.
    * - N2H credit returned and a NIC message on one channel
-     - Both take effect. The release logic leaves the channel out in the
-       cycles in which its intake moves ``tail``, and the ring-full check
-       never refuses a message sent with a credit already returned.
+     - Both take effect, and the order is free. The ring-full check never
+       refuses a message sent with a credit already returned, and a credit
+       is never returned for a slot that a message is being written to.
    * - Credits of an enable and of releases
      - They share ``nic_rx_credit``, one a cycle, and a release credit goes
        first. Each credit is returned exactly once.

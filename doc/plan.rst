@@ -15,8 +15,7 @@ the NIC, and N2H carries messages from the NIC to host consumers. Each
 direction has 256 slots, 64 channels and its own slot store, slot table and
 channel table. The ownership tracker is shared by both directions. The ports,
 encodings and registers that you see from outside are specified in
-*ACTON-MCE interface*. This document specifies the behaviour behind them, the
-pipelines, the physical design and the derivation of every size and margin.
+*ACTON-MCE interface*.
 
 
 Design
@@ -73,9 +72,9 @@ Units
 Kit cells are reached only through wrappers: ``acton_sram_256x128``,
 ``acton_sram_256x64``, ``acton_sram_256x34``, ``acton_sram_64x28``,
 ``acton_clock_gate`` (the kit ICG with a test enable) and ``acton_sync`` (a
-two-stage synchronizer with synchronous reset). The record and channel table
-macros share one port controller, ``acton_sram_port``. Every module stands in
-a file of its own under ``rtl/``.
+two-stage synchronizer with synchronous reset). Each record and channel table
+macro has its own instance of the port controller ``acton_sram_port``. Every
+module stands in a file of its own under ``rtl/``.
 
 Data flow
 ---------
@@ -107,10 +106,16 @@ tag). The home answers a request with ``GO`` (ownership granted, with one data
 beat of the same tag for ``RdOwn``) or ``Retry`` (issue it again). The
 encodings are given in *ACTON-MCE interface*, section Link messages.
 
-The engine relies on two ordering rules of the link. The response to a
-request for a line is delivered no later than any later request for that
-line, in the same cycle at the latest. ``GO`` comes in the same cycle as its
-data beat or before it, never after it.
+The engine relies on the following rules of the link and the home:
+
+* The response to a request for a line is delivered no later than any later
+  request for that line, in the same cycle at the latest.
+* ``GO`` comes in the same cycle as its data beat or before it, never after
+  it.
+* The home serves the requests for one line in the order in which they reach
+  it.
+* The home sends no response for a line while a snoop of that line waits for
+  the engine's answer.
 
 H2N operation
 -------------
@@ -132,14 +137,32 @@ the completed slot, so the tracker needs no channel number, and the channel
 delivers full slots to the NIC in ring order. After delivery the slot is armed
 again, because the engine still owns the line.
 
-A ``SnpInv`` to a full slot is an overrun. It is answered ``RspI``, counted in
-``ERR_OVERRUN`` and sets ``IRQ_STATUS`` bit 2, and it is not a protocol error.
-The stored message is still delivered in its turn, and the channel's overrun
-count is incremented at that delivery. After it the engine takes the line again
-with ``RdOwn``, and the newest content of the line is delivered in the ring's
-next turn. The channel therefore never waits on a line that the engine does not
-own. Producer flow control is end to end between host software and the NIC
-cores, and the engine only detects and reports an overrun.
+A ``SnpInv`` to a full slot is an overrun. The engine sees one only while it
+holds the line with a message in the slot, that is when a snoop finds the slot
+``FULL`` or ``FULL_P``, or when a snoop held in a hand-off entry (``GO``
+received, data not yet) is answered after the data is written. The overrun is answered ``RspI``,
+counted in ``ERR_OVERRUN`` and sets ``IRQ_STATUS`` bit 2, and it is not a
+protocol error. The slot becomes ``OVER`` or ``OVER_P``. The stored message is
+still delivered in its turn, and its slot record carries the overrun flag.
+After the delivery the engine takes the line again with ``RdOwn``, and the
+newest content of the line is delivered in the ring's next turn as a message
+of its own, whose record has no overrun flag. A further snoop while the slot is
+``OVER`` is answered ``RspI`` and not counted, because the host keeps only the
+newest content of the line. The channel therefore never waits on a line that
+the engine does not own.
+
+The channel's own overrun count in the channel table follows ``ERR_OVERRUN``
+within about 70 cycles, because the channel unit first scans the table for the
+enabled ring that holds the slot. Four overruns can wait for that scan, and one
+that finds four waiting is counted in ``ERR_OVERRUN`` only.
+
+A producer write while the slot is ``FILL_NEED``, or ``FILLING`` with its entry
+still waiting for ``GO``, meets a line that the host holds. It is not an
+overrun, because the hand-off ``RdOwn`` collects the newest content. The host
+must therefore serve the requests for one line in the order in which they
+reach it, so that a later producer write never passes the engine's hand-off
+``RdOwn``. Producer flow control is end to end between host software and the
+NIC cores, and the engine only detects and reports overruns.
 
 When you disable an H2N channel, the engine gives up every armed line of the
 ring with ``Evict``, and the slots return to idle. Stop the producers and let
@@ -151,10 +174,11 @@ N2H operation
 A NIC message for channel ``c`` is written into the slot at the channel's
 tail, and the engine issues ``ItoM`` for its line. ``GO`` publishes the slot.
 A consumer that reads the line takes ownership, so the engine receives
-``SnpInv``. It answers ``RspIFwdM``, reads the slot into the transmit data
-buffer and sends the line with the snoop's tag. The slot is freed only once
-the line is in that buffer, which keeps it until it is sent, so a new message
-can never overwrite a line that is still waiting for a link data credit.
+``SnpInv``. It answers ``RspIFwdM``, and the slot becomes ``READING``. The
+line is then read into the transmit data buffer, which keeps it until a link
+data credit lets it leave with the snoop's tag. The slot is freed only once its
+line is in that buffer, and its NIC credit is returned only after that, so a
+new message can never overwrite a line that has not been read out.
 
 Consumers may free slots out of ring order. A per-channel release pointer
 advances over contiguous free slots and returns one credit on
@@ -190,22 +214,39 @@ is the entry's index.
      - ``GO`` of a ``RdOwn`` received, data not yet
 
 Up to two entries are allocated a cycle. The snoop decision takes the lowest
-free entry for a hand-off ``RdOwn``. A second allocation takes the highest
-free entry and serves, in this order, an N2H message at intake and the two
-slot schedulers, which take turns when both are waiting. The last free entry
-goes to the second allocation only when no H2N snoop is at its decision, so
-a decision never waits for an entry that an allocation of the same cycle
-took. When both allocations happen in one cycle, the decision's entry is the
-older. Ready entries are issued oldest first, one a cycle. A ``Retry``
-returns an entry to the ready set after 16 cycles of back-off, and it keeps
-its age. The retried request therefore reaches the host at least 16 cycles
-after the engine sampled the ``Retry``.
+free entry for a hand-off ``RdOwn``. A second allocation takes the highest free
+entry and serves, in this order, an N2H message at intake and the two slot
+schedulers, which take turns when both are waiting. The last free entry goes to
+the second allocation only when no H2N snoop is at its decision, so a decision
+never loses an entry to an allocation of the same cycle. An entry that a snoop
+has matched is free for neither allocation until that snoop is decided. When
+both allocations happen in one cycle, the decision's entry is the older.
 
-A full tracker never blocks a snoop. A snoop that needs a new request while no
-entry is free is answered at once, and the need is recorded in the slot state
-(``FILL_NEED``). Each slot table has a scheduler that looks for slots in a
-``*_NEED`` state, taking the lowest such slot of each group of sixteen and the
-groups in turn, and offers one at a time for an entry.
+Ready entries are issued oldest first, one a cycle. The tracker picks an entry
+into the request stage only in a cycle in which the link port holds a transmit
+request credit. While the credits are out nothing is picked, so a retried entry
+that becomes ready meanwhile waits behind at most the one request already in
+the stage, and retried entries keep their age order. A new entry is left out of
+the pick for the cycle after its allocation, while its fields and age are
+written. A ``Retry`` sends the entry to back-off for 16 cycles, after which it
+is ready again with its age kept. The retried request therefore reaches the
+host at least 16 cycles after the engine sampled the ``Retry``.
+
+A full tracker never blocks a snoop, and every snoop is answered at the normal
+latency. A request that finds no free entry is recorded in the slot state as a
+``*_NEED`` state and issued later:
+
+* ``FILL_NEED``, when a snoop to an ``ARMED`` slot finds no free entry, and
+  when an ``OVER`` slot has been delivered,
+* ``ARM_NEED``, which an enable writes into every slot of the ring, and
+  ``EVICT_NEED``, which a disable writes into every ``ARMED`` slot,
+* ``PUB_NEED``, when an N2H message is taken while no entry is free.
+
+Each slot table has a scheduler that looks for slots in a ``*_NEED`` state,
+taking the lowest such slot of each group of sixteen and the groups in turn,
+and offers one at a time to the second allocation. When it is granted an
+entry, the slot moves to ``ARMING``, ``FILLING``, ``EVICTING`` or
+``PUBLISHING``, and the request is issued like any other.
 
 No per-channel limit on requests in flight is built. A snoop must always be
 answered, so such a limit could only delay arming and re-arming, and the
@@ -361,7 +402,7 @@ credit is still returned. The table marks these cells *error*. A snoop marked
      - error
      - error
      - none
-     - message sent, channel overrun count, ``FILL_NEED``
+     - message sent, ``FILL_NEED``
    * - ``EVICT_NEED``
      - ``RspI``
      - error
@@ -379,11 +420,13 @@ credit is still returned. The table marks these cells *error*. A snoop marked
 
 A snoop to ``ARMING``, ``FILLING`` or ``EVICTING`` while the entry waits for
 ``GO`` is answered ``RspI`` without changing the entry, because the home has
-ordered the snoop ahead of the request. A snoop to ``EVICT_NEED`` or
-``EVICTING`` gives the line away, and the ``Evict`` still follows, so the host
-must answer an ``Evict`` with ``GO`` whether or not the engine still owns the
-line. A ``FULL_P`` or ``OVER_P`` message is sent with ``nic_tx_poison`` high,
-and so is a message whose read found an uncorrectable ECC error.
+ordered the snoop ahead of the request. An entry that is ready but not yet
+issued, or in back-off after a ``Retry``, counts as waiting for ``GO``. A snoop
+to ``EVICT_NEED`` or ``EVICTING`` gives the line away, and the ``Evict`` still
+follows, so the host must answer an ``Evict`` with ``GO`` whether or not the
+engine still owns the line. A ``FULL_P`` or ``OVER_P`` message is sent with
+``nic_tx_poison`` high, and so is a message whose read found an uncorrectable
+ECC error.
 
 N2H slot states
 ---------------
@@ -534,6 +577,10 @@ sets ``IRQ_STATUS`` bit 1. Several errors in one cycle are all counted.
    * - ``GO``, ``Retry`` or data beat whose tag matches no entry that expects
        it
      - Dropped, credit returned
+   * - Data beat for a hand-off ``RdOwn`` whose ``GO`` has not come
+     - Credit returned, and the slot stays ``FILLING``. The line is already
+       written into the slot store, where the beat that completes the
+       hand-off overwrites it.
    * - NIC message for a disabled channel or a full ring
      - Taken and dropped
    * - ``RspIFwdM`` decided while 16 earlier ones still wait for their slot
@@ -569,16 +616,17 @@ Snoop pipeline
      - ``lnk_rx_req`` into the input register. Responses and data beats are
        sampled by their own input registers at the same edge.
    * - E1
-     - Alignment register and window decode. Responses and data sampled at E0
+     - Alignment register, window decode, and the compare of the line's upper
+       26 bits with every entry, registered. Responses and data sampled at E0
        are applied to the tracker and slot state at this edge.
    * - E2
-     - Tracker match (a 34-bit compare on every valid entry and a pick of the
-       oldest hit) and the slot-state select, registered
+     - Tracker match (the compare of the 8 slot bits and a pick of the oldest
+       hit) and the slot-state select, registered
    * - E3
      - Decision, tracker and slot-state update, entry allocation, response
        registered
    * - E4
-     - ``lnk_tx_rsp`` output register, or the response queues when no
+     - ``lnk_tx_rsp`` output register, or the response queue when no
        transmit response credit is held
 
 The link delivers the response to a request for a line no later than any
@@ -588,29 +636,86 @@ later edge is ordered after it and does not change the snoop's answer. The
 alignment register makes exactly the responses of the first kind visible to
 the match, which registers the entry and slot state as they stand after E1.
 
-The decision at E3 starts from that snapshot and forwards only the engine's
-own updates applied at E2 and E3:
+The decision at E3 starts from that snapshot and forwards the updates applied
+at E2 and E3 that belong ahead of the snoop:
 
-* data that completes an entry whose ``GO`` is in the snapshot, after which
-  the snoop is answered from the slot's new state instead of being held
-  (the data belongs to a ``GO`` that came before the snoop)
+* data that completes the slot's entry. The data belongs to a ``GO`` that
+  came before the snoop, so the snoop is answered from the slot's new state
+  instead of being held.
 * an H2N delivery of the slot
-* an N2H intake into the slot and the read-out of its line into the transmit
-  data buffer
-* a scheduler grant for the slot
 * the previous snoop's decision on the same slot
 
-Where the snapshot shows the entry waiting for ``GO``, the decision writes
-neither the slot state nor the entry, so a ``GO`` or ``Retry`` applied at E2
-or E3 stands, and the slot takes its state from the response. A
-configuration write to the slot waits until the decision has been made.
+A ``GO`` or ``Retry`` applied at E2 or E3 is not forwarded. Where the snapshot
+shows the entry waiting for ``GO`` (ready, in back-off or issued), the
+decision writes neither the slot state nor the entry, so the response stands
+and the slot takes its state from it. An N2H intake into the slot or the
+read-out of its line between match and decision needs no forwarding, because
+the answer is ``RspI`` on both sides of it. A scheduler grant or configuration
+write to the slot waits while a snoop to that slot is between alignment and
+decision.
 
-An entry matched at E2 is not reallocated before that snoop's decision at E3.
-A snoop that finds an entry in the cycle in which its data completes is
-decided from the completed state and is never held in a released entry.
+An entry that the match found stays allocated until that snoop's decision at
+E3, even when its data completes it at E2 or E3. A snoop whose entry completes
+between match and decision is therefore decided from the completed slot and is
+never held in a finished entry.
 
-A held snoop is answered ``RspI`` one edge after the data is written, through
-the link port's second response input.
+A new entry takes part in the match only from the third edge after its
+allocation, because its line is written one edge after the allocation and the
+upper-line compare is registered. Meanwhile its slot answers for it. The
+decision that allocated it has written ``FILLING``, and a slot granted by the
+scheduler is still in its ``*_NEED`` state or already in the new one. Either
+way a snoop is answered ``RspI`` without change, which is what the entry would
+give, because its request cannot have reached the host yet.
+
+A held snoop's ``RspI`` enters the link port's second response input at the
+edge at which its data is written, and it leaves on ``lnk_tx_rsp`` one edge
+later. When it meets a decision's response, the decision's response leaves
+first.
+
+Register stages
+---------------
+
+Several paths carry a register stage to meet the 1.0 GHz clock at SS. None of
+them lengthens the snoop path, whose five edges are listed above, because the
+tracker compare fills the alignment cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 42 36
+
+   * - Stage
+     - Register
+     - Effect
+   * - Tracker compare
+     - The upper 26 bits of the snooped line are compared with every entry
+       at E1.
+     - The match at E2 compares only the slot bits.
+   * - Tracker new-entry fields
+     - Line, slot, kind and age of a new entry are written one edge after its
+       allocation.
+     - The entry is left out of the match for two cycles and out of the issue
+       pick for one.
+   * - Slot-table writes
+     - An H2N delivery and an N2H intake reach the slot-state registers one
+       edge after the channel unit decides them. The slot record is written
+       one edge after the completion. Scheduler grants and configuration
+       writes pass through one holding register a direction.
+     - The decision forwards the delivery. The holding register waits while
+       a snoop to its slot is between alignment and decision.
+   * - Channel-table updates
+     - The sweep, configuration, armed bit and overrun count reach the
+       macro port one edge after they are decided. An enabled channel's
+       pointers are set in the same cycle as its entry is written.
+     - A read taken in that cycle sees the write through the port's bypass.
+   * - Store read
+     - The H2N delivery and the N2H read-out present their slot store read
+       from a register, one cycle after the record read.
+     - The delivery commits at the record read. The read-out frees its slot
+       only after the line is in the transmit data buffer.
+   * - NIC offer
+     - The NIC port offers a buffered N2H message from registered copies of
+       its buffer state.
+     - None beyond the intake's rate of one message every two cycles.
 
 Slot-state write ports
 ----------------------
@@ -624,70 +729,83 @@ one cycle, they apply in this order:
 3. The snoop decision
 
 The decision has seen the data completions and the NIC event through
-forwarding, and it writes nothing where the entry waits for ``GO``, so the
-register takes the decision's state when it writes, then the NIC event, then
-the completion. The housekeeping writes (scheduler grant, ``Evict`` ``GO``,
-line read into the buffer, channel configuration) share one more port, and each
-applies only while the slot is still in the state that it expects, so it can
-never undo a traffic update. A configuration write to a slot waits while a
-snoop to that slot is between alignment and decision.
+forwarding, and it writes nothing where the entry waits for ``GO``, so its
+state is final when it writes. A completion and a NIC event never meet on one
+slot, because a completion needs an outstanding request and a NIC event a
+full or free slot. The ``GO`` of an ``Evict`` and the read-out of an N2H line
+write states that no other source writes in the same cycle. The scheduler
+grant and the configuration walk share the holding register, and each applies
+only while the slot is still in the state that it expects, so it can never
+undo a traffic update.
 
 Response path
 -------------
 
 A response or data beat sampled at E0 is matched by tag and applied at E1.
 For a hand-off ``RdOwn`` the data is encoded and enters the slot store's write
-queue at E1, the slot becomes ``FULL`` at E1, and the slot record is written
-one edge later. A read of the slot in the same cycle or later returns the new
-line through the write-queue bypass. The entry is free for reuse from E1.
+queue at E1, the slot becomes ``FULL`` at E1, and the slot record enters its
+port one edge later. A read of the slot in the same cycle or later returns the
+new line through the write-queue bypass. The entry is free for reuse from E1.
 
 Request issue
 -------------
 
-The oldest ready entry is loaded into the request stage register, and it
-moves to the ``lnk_tx_req`` output register when a transmit request credit is
-held. One request leaves a cycle at most.
+The oldest ready entry is loaded into the request stage register in a cycle in
+which the link port holds a transmit request credit. The stage moves to the
+``lnk_tx_req`` output register at the next edge at which a credit is held, and
+while no credit is held no entry is picked. One request leaves a cycle at
+most. An entry allocated at E3 is picked at E5 at the earliest, and its
+request is in the output register at E6.
 
 H2N delivery
 ------------
 
 A channel's ready bit is set when the slot at its ``head`` becomes ``FULL``,
 ``FULL_P``, ``OVER`` or ``OVER_P``. A round-robin pick over the ready bits
-chooses a channel, and the next stage reads its ``head`` slot number. The
-delivery then issues one read of the slot store and one of the slot record,
-once both ports take reads and the NIC port has room for the line. The slot
-changes state one edge later, the overrun count is updated if the slot was
-overrun, and ``head`` advances. At the last slot of the ring ``head`` is
-reloaded from the ring base in the channel table. The read data is captured
-beside the macro pins, decoded, and leaves on ``nic_tx`` four edges after the
-read was issued.
+chooses a channel, and the next stage registers its ``head`` slot number. The
+delivery goes ahead once the record port takes a read and the NIC port has
+room for the line beyond the reads already in flight. It reads the slot record
+at once and the slot store one cycle later from a register. The delivery
+commits when the record read is taken: ``head`` advances at the next edge and
+the slot state changes one edge after that, even if the store read then waits
+behind the write queue. This is safe because the slot's line cannot be written
+again sooner than a host round trip after the slot is armed again. At the last
+slot of the ring ``head`` is reloaded from the ring base in the channel table.
+The line is captured beside the macro pins, decoded, and leaves on ``nic_tx``
+four edges after the store took the read.
 
 N2H intake and release
 ----------------------
 
-The intake takes one NIC message at most every three cycles. It looks up the
-channel's ``tail`` and checks the enable bit and the ring-full flag, then
-takes the message, writes it into the slot store and allocates an entry for
-its ``ItoM`` if one is free. The slot state follows one edge later and
-``tail`` advances. At the last slot of the ring ``tail`` is reloaded from the
-ring base in the channel table, and the intake waits for that read.
+The NIC port offers the oldest buffered message, and the intake takes one at
+most every two cycles. It looks up the channel's ``tail`` and checks the
+enable bit and the ring-full flag, then takes the message, writes it into the
+slot store and allocates an entry for its ``ItoM`` if one is free. The slot
+state follows one edge later and ``tail`` advances. At the last slot of the
+ring ``tail`` is reloaded from the ring base in the channel table, and the
+intake waits for that read.
 
 When a read-out frees the slot at a channel's release pointer, the release
 logic checks that slot, advances the pointer by one and returns one credit on
 ``nic_rx_credit_valid``, then checks the next slot, until it finds a slot that
-is not free or reaches ``tail``. One channel is served at a time, and the
-channel whose intake is moving its ``tail`` is left out for that cycle. The
-NIC receives the credit for a freed slot only after the pointer has passed
-it, so a message sent with that credit always finds the slot free.
+is not free or reaches ``tail``. One channel is served at a time. The release
+logic takes the ring's fill in the cycle in which it looks up the slot,
+because a ``tail`` that moves later can only cover slots whose credits are
+still out. A release that wraps waits while the channel's intake is busy. The
+NIC receives the credit for a freed slot only after the pointer has passed it,
+so a message sent with that credit always finds the slot free.
 
 N2H read-out
 ------------
 
-Each ``RspIFwdM`` decision enters a 16-entry read-out queue. The oldest entry
-is read from the slot store, with its record, only when the transmit data
-buffer has room for it beyond the reads already in flight. The read response
-goes into the buffer and the slot becomes ``FREE`` one edge later. The line
-leaves on ``lnk_tx_dat`` when a transmit data credit is held.
+Each ``RspIFwdM`` decision enters a 16-entry read-out queue, in the order of
+the decisions. The oldest entry is taken once the record port takes a read and
+the transmit data buffer has room for its line beyond the reads already in
+flight. Its record is read at once and the slot store one cycle later from a
+register. The line enters the transmit data buffer four edges after the store
+took the read, and the slot becomes ``FREE`` one edge after that. Only then
+can the release pointer pass the slot and return its NIC credit. The buffer
+keeps the line until a transmit data credit lets it leave on ``lnk_tx_dat``.
 
 
 Tables and macro ports
@@ -701,7 +819,7 @@ Tables and macro ports
      - Where
      - Written
      - Read
-   * - Slot state, 4 bits a slot
+   * - Slot state, 4 bits an H2N slot, 3 bits an N2H slot
      - Registers in ``acton_slot_table``
      - Through the write ports above
      - By the snoop pipeline at E2, by delivery, release, configuration and
@@ -725,11 +843,12 @@ Tables and macro ports
    * - Channel table, 28 bits
      - ``acton_sram_64x28`` per direction
      - Sweep, configuration, armed bit, overrun count
-     - Configuration, arming walk, and once a ring turn to reload a pointer
+     - Configuration, arming walk, overrun search, and once a ring turn to
+       reload a pointer
    * - Tracker entry
      - Registers in ``acton_tracker``
      - Allocation, response and snoop
-     - A 34-bit compare on every entry each cycle
+     - A compare of every entry with each snoop, split over E1 and E2
 
 Whatever changes with every message (slot state, pointers, ready bits) is
 held in registers, because a read-modify-write of a macro on each message
@@ -740,14 +859,22 @@ Port rule
 ---------
 
 Every macro is single-port and does one read or one write a cycle, with the
-read data one cycle after the address edge. Reads take the port ahead of
-writes. A write waits in a two-entry queue, and a read of an address that is
-in the queue returns the queued data, the newest entry winning. A write
-presented in the same cycle as a read of its address counts as older than
+read data one cycle after the address edge. The read data is captured in a
+register beside the macro, so a read of the slot record or the channel table
+returns two cycles after it is taken, and a slot store read, decoded in the
+next cycle, three. Reads take the port ahead of writes. A write waits in a
+two-entry queue, and a read of an address that is in the queue returns the
+queued data, the newest entry winning. Such a read still takes the port. A
+write presented in the same cycle as a read of its address counts as older than
 the read. When the queue is full and another write arrives, the oldest queued
 write takes the port and the read waits, signalled by its ready low. This is
-the only stall in the table pipelines, and the pipeline model holds the RTL
-to exactly this rule and the bypass.
+the only stall in the table pipelines, and the pipeline model checks the
+protocol with this rule and the bypass and no other stall or bypass.
+
+A stalled read is presented again in the next cycle, and it waits only while a
+write meets a full queue in every cycle. N2H writes come at most every other
+cycle. H2N writes come every cycle only during a burst of hand-off data beats,
+which holds at most one beat for each hand-off ``RdOwn`` in flight.
 
 The stall is needed because the port load is an average. A burst of eight
 H2N deliveries (the NIC holding ``nic_tx_ready`` low until eight slots are
@@ -765,13 +892,15 @@ Full rate is 16 bytes/ns each way, one 64-byte message every four cycles each
 way, or 0.5 messages a cycle over both directions. Every message holds one
 tracker entry for one ownership round trip. The testbench's host model answers
 a request 64 cycles after it leaves ``lnk_tx_req``. The entry is allocated at
-E3, passes the request stage and output registers, and waits on average about
-one cycle for the shared request channel. Its response is sampled at E0 of
-its own path and frees the entry at E1. An entry therefore lives about 70
-cycles, and full rate needs 0.5 x 70 = 35 entries. ``Retry`` and bursts need
-about 10% more, so ``TRACKER_ENTRIES`` must be at least 38. The parameter may
-range from 16 to 48, its default is 38, and the throughput that the workload
-measures decides whether 38 is enough.
+E3, and its request reaches the ``lnk_tx_req`` output register at E6, or about
+one cycle later on average, because the request channel is shared. Its
+response is sampled at E0 of its own path and frees the entry at E1. An entry
+therefore lives about 70 cycles, and full rate needs 0.5 x 70 = 35 entries.
+``Retry`` and bursts need about 10% more, so ``TRACKER_ENTRIES`` must be at
+least 38. The parameter may range from 16 to 48, its default is 38, and the
+throughput that the workload measures decides whether 38 is enough. With 38
+entries the workload of commit 9af10cc exceeds 16 bytes/ns in both directions
+(table below).
 
 Among the values of at least 38, the one nearest the planned size of 50,000
 placed cells was to be taken. Trial synthesis put the block at about 113,000
@@ -790,12 +919,12 @@ of 150,000 synthesized cells.
      - Value
    * - ``TRACKER_ENTRIES`` at trial synthesis
      - 38
-   * - H2N throughput of the workload, bytes/ns
-     - not measured yet
-   * - N2H throughput of the workload, bytes/ns
-     - not measured yet
+   * - H2N throughput, bytes/ns (``test=workload``, commit 9af10cc)
+     - 18.54
+   * - N2H throughput, bytes/ns (``test=workload``, commit 9af10cc)
+     - 16.20
    * - Placed cells (planned 130,000)
-     - not measured yet
+     - full sign-off run pending
 
 Snoop latency
 -------------
@@ -805,11 +934,14 @@ less the edge at which the engine sampled ``lnk_rx_req_valid``. The response
 is in the output register at E4, so the host samples it at E5 and the latency
 is five cycles without contention. Every snoop that is not held is answered in
 exactly five cycles while a transmit response credit is held and no earlier
-response waits. The limit is six, so one edge is spare.
-The tracker can therefore sit in the elbow, near the middle of the west edge,
-without a repeater register. The match stays in one cycle (a 34-bit compare
-on every entry and the pick of the oldest hit), which keeps the race logic in
-one stage.
+response waits. The limit is six, so one edge is spare. The tracker can
+therefore sit in the elbow, near the middle of the west edge, without a
+repeater register. The 34-bit compare is split over the alignment and match
+cycles, which is safe because an entry's line changes only when the entry is
+allocated. The upper 26 bits are compared during alignment, and the slot bits
+and the pick of the oldest hit in the match cycle. A new entry is left out of
+both cycles until its line is written, and its slot state answers for it, as
+described under Snoop pipeline.
 
 .. list-table::
    :header-rows: 1
@@ -817,8 +949,9 @@ one stage.
 
    * - Figure
      - Value
-   * - Longest snoop latency without contention, cycles
-     - not measured yet
+   * - Longest snoop latency without contention, cycles (``test=latency``,
+       commit 9af10cc)
+     - 5
 
 Link credits and queues
 -----------------------
@@ -873,9 +1006,10 @@ At 0.25 messages a cycle this is at most 50% of the port at full rate.
        read-out
      - 50%
    * - Channel table 64x28
-     - One read a ring turn for each pointer, two accesses an overrun
+     - One read a ring turn for each pointer, and up to 64 reads and a write
+       for an overrun
      - 50% for rings of one slot, at most 12.5% for rings of four slots or
-       more
+       more, without overruns
 
 ECC timing
 ----------
@@ -976,9 +1110,10 @@ it is 1). Each shift edge therefore toggles about a quarter of the flops, and
 the chip's shift current does not peak on one edge.
 
 Each group holds eight chains, 32 in all, and their lengths must lie within 5%
-of each other. A chain never leaves its group and never ends on the first
-stage of a synchronizer. The scan chain description lists every chain with
-its flops in shift order and their inversions.
+of each other. A chain never leaves its group and never ends on the first stage
+of a synchronizer. The scan chain description lists every chain with its flops
+in shift order and their inversions. ``scan_out`` is tied low in the RTL, and
+in the stitched netlist it is driven by the last flop of each chain.
 
 Within a group a shift path sees one clock. A path between two groups
 launches and captures on edges at least 2.5 ns apart, a quarter period, so its
@@ -995,9 +1130,9 @@ changes it only while the clocks are stopped.
    * - Figure
      - Value
    * - Scan flops
-     - not measured yet
+     - full sign-off run pending
    * - Longest and shortest chain
-     - not measured yet
+     - full sign-off run pending
 
 Core reset alone
 ----------------
@@ -1017,19 +1152,26 @@ engine returns its initial receive credits one a cycle on each channel, and
 ``STATUS.core_ready`` reads 1 a few ``hclk`` cycles later.
 
 The engine forgets every line that it owned and every request that it had
-issued. With ``rst_n`` the system must therefore:
+issued, and it cannot tell an old tag from a new one. The system must
+therefore settle the following on ``rst_n``, before link traffic to the engine
+restarts:
 
-* have the host drop every request of the engine that is still outstanding,
-  so that no ``GO``, ``Retry`` or data beat with an old tag arrives after the
-  reset,
-* have the host take back ownership of every window line and send no snoop
-  left over from before the reset,
-* reset the link partner's link layer, which returns transmit credits only
-  after it has seen the engine's first receive credit,
-* have the NIC cluster clear its N2H credits.
+* The host discards every request of the engine that is still outstanding, so
+  that no ``GO``, ``Retry`` or data beat with an old tag arrives after the
+  reset.
+* The host takes back ownership of every window line, and it treats every
+  snoop that it sent the engine before the reset and has not seen answered as
+  answered, because the engine will never answer it.
+* The link partner resets its link layer and returns transmit credits only
+  after it has seen the engine's first receive credit.
+* The NIC cluster clears its N2H credits.
 
 Without the first rule a response to an old request could complete a new
-request that reuses its tag, with the wrong line's data. The fabric side keeps
+request that reuses its tag, with the wrong line's data. The testbench run
+``test=core_reset`` resets the engine in mid-traffic with requests held at the
+home, and checks that the host model's reconciliation lets traffic resume.
+After the reset you set the windows and enable the channels again, and the H2N
+producers wait for the armed bits as after power-up. The fabric side keeps
 running through a core reset.
 
 Fabric reset alone
@@ -1108,11 +1250,11 @@ freeze decides the final outline.
    * - Figure
      - Value
    * - Standard-cell area at RTL freeze
-     - not measured yet
+     - pending RTL freeze
    * - Utilization over the L at RTL freeze
-     - not measured yet
+     - pending RTL freeze
    * - Bounding box at RTL freeze
-     - not measured yet
+     - pending RTL freeze
 
 Regions
 -------
@@ -1232,9 +1374,10 @@ M8 and M9 each carry VDD and VSS straps 1.6 um wide, in pairs on a 10 um
 pitch, aligned to the bump grid so that every pad covers two straps of its
 own rail on each layer. Straps on M7 (21.6 um pitch), M6 and M5 (5.4 um
 pitch) reach the M1 and M2 rails, and the macros' M4 supply pins connect
-through M5. The sign-off feed points (``power.sources``) are points on the M9
-straps of each bump's own rail under its pad, written from the bump list of
-the power grid stage.
+through M5. The sign-off feed points (``power.sources``) are written from the
+bump list of the power grid stage. Each bump is fed at four points, 4 um
+apart, on each of the two M9 straps of its own rail under its pad, which gives
+216 feed points for the 27 bumps.
 
 The requirement allows 3% static drop per rail at 1.25 times the power of the
 full-rate two-way stream, and in shift at 1.25 times the power of shifting
@@ -1258,22 +1401,27 @@ macro equals the requirement. Until then the macro power is overstated.
      - Functional
      - Shift
    * - Total power
-     - not measured yet
-     - not measured yet
+     - full sign-off run pending
+     - full sign-off run pending
    * - Worst static drop, VDD
-     - not measured yet
-     - not measured yet
+     - full sign-off run pending
+     - full sign-off run pending
    * - Worst static drop, VSS
-     - not measured yet
-     - not measured yet
+     - full sign-off run pending
+     - full sign-off run pending
 
 
 Timing budgets
 ==============
 
 Every port is registered at the edge with no logic between the pin and the
-flop. The budgets are counted from the mean clock arrival at the port
-registers, so the clock tree's insertion delay does not take from them.
+flop, with two exceptions. ``nic_tx_ready`` enables the NIC port's output
+register and skid buffer directly, which is a gate and a fan-out of about
+1,040 flops (520 in each) within the 470 ps left. The AHB address-phase inputs pass through
+the register decode before their first flop, because AHB-Lite needs the wait
+state in the first data-phase cycle, and the 1.325 ns left covers it. The
+budgets are counted from the mean clock arrival at the port registers, so the
+clock tree's insertion delay does not take from them.
 
 .. list-table::
    :header-rows: 1
@@ -1322,80 +1470,119 @@ Protocol models
 
 Two Murphi models check the protocol, and ``make model`` runs them, each run
 limited to five minutes. Both check ownership, data, order and deadlock, and
-each counterexample that they find becomes a testbench run.
+treat any message that a state does not expect as an error. *Protocol models*
+describes them, their properties and the traces of their counterexamples.
 
-The message model covers the host home, one producer, one consumer, the NIC
-and the engine, and treats any message that a state does not expect as an
-error. It runs with two H2N slots, one N2H slot and two tracker entries, so
-there are more lines than entries, and allows one overrun and one core reset.
-It models an overrun only on a line that the engine holds, because a producer
-that writes a line twice before the engine retakes it loses a message that
-the engine cannot see.
+The message model follows the messages between the host home, one producer,
+one consumer and the engine. Its main run has an H2N ring of two slots, an N2H
+ring of one slot and two tracker entries, so three lines share two entries,
+and it covers arming, hand-off, one overrun, ``Retry``, the held snoop, channel
+disable with ``Evict``, N2H read-out and one core reset. The pipeline model
+follows the snoop, response and channel pipelines cycle by cycle, with the
+tracker, the slot-state registers and the single-port macros, and with only
+the forwarding, the write-queue bypass and the write-queue-full stall stated
+above.
 
-The pipeline model follows the snoop, response and channel pipelines cycle by
-cycle, with the tracker, the slot-state table, the slot stores and the
-channel table behind their macro ports, and with only the forwarding, the
-write-queue bypass and the write-queue-full stall stated above. It runs with
-two H2N slots, one N2H slot, two tracker entries and two-entry write queues,
-and allows one overrun and one ``Retry``. It leaves out ``Evict`` and channel
-disable, both resets and the register side, which the message model and the
-testbench cover.
+Each rule that the second review added is a constant of the models. A run
+with the earlier rule must find the counterexample of that review case, which
+shows that the models reach the case and that the rule is what prevents it.
 
-Each rule that the second review added is a switch in the models. A run with
-the switch off must find the counterexample of that review case, which shows
-that the models reach the case and that the rule is what prevents it.
+The table gives the result lines of ``make model`` on the models of commit
+9af10cc (Rumur v2025.02.02, two threads). All 14 runs passed, and the longest,
+``pipeline``, took 150 s. A run of an earlier rule stops at its first
+counterexample, so its state count changes from one run to the next.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 40 34
+   :widths: 30 34 14 22
 
    * - Run
-     - Settings
-     - Expected
+     - Size or rule
+     - States
+     - Result
    * - ``messages``
-     - as above
-     - no error
+     - H2N 2, N2H 1, 2 entries, one reset
+     - 2,131,307
+     - pass
    * - ``messages-n2h``
-     - N2H traffic only, two N2H slots, no reset
-     - no error
+     - N2H 2, no H2N traffic
+     - 11,065
+     - pass
    * - ``pipeline``
-     - as above, without the progress checks
-     - no error
+     - H2N 2, N2H 1, 2 entries, queue 2, safety only
+     - 7,234,431
+     - pass
    * - ``pipeline-progress``
-     - no overrun and no ``Retry``
-     - no error, every snoop answered and every message delivered
+     - as ``pipeline``, no overrun or ``Retry``
+     - 351,492
+     - pass
    * - ``pipeline-n2h``
-     - one H2N slot, two N2H slots
-     - no error
+     - N2H 2, no overrun or ``Retry``
+     - 157,681
+     - pass
    * - ``pipeline-burst``
-     - three H2N slots, a one-entry write queue, H2N traffic only
-     - no error
+     - H2N 3, queue 1, no N2H traffic
+     - 172,926
+     - pass
    * - ``pipeline-case1-plan-entry``
-     - no forwarding of the entry into the decision (D1)
-     - a snoop is left unanswered
+     - no entry forwarding (D1)
+     - 3,042
+     - snoop lost in a finished entry
    * - ``pipeline-case1-plan-slot``
-     - no forwarding of the slot state (D1)
-     - the engine loses an armed or full line
-   * - ``messages-case2-plan``, ``pipeline-case2-plan``
-     - no need recorded when the tracker is full (D2)
-     - a message is never delivered, or a request state has no entry
-   * - ``messages-case3-plan``, ``pipeline-case3-plan``
-     - N2H slot freed at the decision (D3)
-     - a consumer reads another message
+     - no slot forwarding (D1)
+     - 15,777
+     - armed or full line given away
+   * - ``messages-case2-plan``
+     - no need recorded (D2)
+     - 1,366,511
+     - H2N message never delivered
+   * - ``pipeline-case2-plan``
+     - no need recorded (D2)
+     - 577
+     - request state without an entry
+   * - ``messages-case3-plan``
+     - slot freed at the decision (D3)
+     - 504
+     - consumer reads another message
+   * - ``pipeline-case3-plan``
+     - slot freed at the decision (D3)
+     - 26,874
+     - consumer reads another message
    * - ``pipeline-case4-plan``
-     - no read stall when the write queue is full (D4)
-     - the NIC receives a message out of order
+     - no read stall (D4)
+     - 545
+     - NIC receives a message out of order
    * - ``messages-case5-plan``
-     - the host keeps the engine's requests over a reset (D5)
-     - a ``GO`` for a free tracker entry
+     - requests kept over a reset (D5)
+     - 85
+     - ``GO`` for a free entry
 
-.. list-table::
-   :header-rows: 1
-   :widths: 40 30 30
+The sizes are the smallest at which requests collide, so the models leave out
+the following, which the testbench covers: a two-entry write queue filled by
+traffic (the burst runs cut the queue to one entry, because six slots would
+pass the time limit), two overruns back to back, the length of the back-off,
+a transmit data buffer of more than one line, link credits other than the
+transmit data credit, the response queue, poison and ECC, channel
+configuration and resets in the pipeline model, a reset with a host
+transaction open, and more than one channel a direction.
 
-   * - Figure
-     - Message model
-     - Pipeline model
-   * - States explored by the full run
-     - not measured yet
-     - not measured yet
+The pipeline model was written before the register stages listed under
+Register stages and does not contain them. Its new entries take part in the
+match at once, its delivery and intake update the slot state in the cycle in
+which they are decided, and its store reads are not held in registers. It also
+differs from the RTL in four smaller ways:
+
+* It forwards every update applied at E2 and E3 into the decision, a ``GO``
+  included, where the RTL forwards only the updates that belong ahead of the
+  snoop. The two differ only when the home sends a ``GO`` for a line before
+  the engine has answered an earlier snoop of that line, which the host must
+  not do.
+* It answers a held snoop in the cycle in which its data is written, one edge
+  earlier than the RTL.
+* It frees an N2H slot when the store takes its read, and the RTL frees it
+  one edge after the line has entered the transmit data buffer.
+* It counts an overrun by a read and a write of the channel table, and the RTL
+  scans the table for the ring that holds the slot.
+
+On the RTL these stages and differences are checked only by the testbench, in
+``test=races`` and ``test=rings`` above all.
