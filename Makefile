@@ -21,6 +21,7 @@ help:
 	@echo "make synth       synthesis at the slow corner"
 	@echo "make place       floorplan, scan, grid and placement"
 	@echo "make gds         clock tree, routing and the GDS"
+	@echo "make views       hand-off views: GDS, LEF, Liberty by corner, netlist, SPEF, SDC"
 	@echo "make checks      Vt mix, clock tree and four-state reset checks"
 	@echo "make checks-bad  the same checks on their bad cases, which must fail"
 	@echo "make signoff     every stage to GDS, the sign-off command and the project's checks"
@@ -89,6 +90,6 @@ check-placed-bad: $(PNR_DIR)/6_place.odb
 	  tail -20 $(BUILD)/check_placed/bad.log; echo "FAIL: the bad constraints failed without the expected report"; exit 1; fi
 
 # Every stage, the full sign-off in both cases and the project's checks
-signoff: gds checks checks-bad check-floorplan check-floorplan-bad
+signoff: gds $(PNR_DIR)/power_sources.toml views checks checks-bad check-floorplan check-floorplan-bad
 	signoff run $(SIGNOFF_CONFIG) -D ir=func -j $(THREADS) --out $(BUILD)/signoff/acton_mce-func
 	signoff run $(SIGNOFF_CONFIG) -D ir=shift -j $(THREADS) --out $(BUILD)/signoff/acton_mce-shift
