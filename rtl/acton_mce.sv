@@ -1,7 +1,7 @@
 // Coherent message channel engine
 
 module acton_mce #(
-  parameter int TRACKER_ENTRIES = 38
+  parameter int TRACKER_ENTRIES = 40
 ) (
   input  logic         clk,
   input  logic         rst_n,

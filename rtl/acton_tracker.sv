@@ -856,27 +856,45 @@ module acton_tracker #(
   assign queue_overflow = decide_forward & (queue_count == 5'(QUEUE_DEPTH));
 
   // Read a line only while the transmit data buffer has room for it
-  // The store read is held in a register, because the store's ready and its
-  // macro enable are only a mux away from it.
-  assign queue_pop = (queue_count != 5'd0) & n2h_record_read_ready & !read_valid
+  // The store read is held in a register with a spare behind it, because the
+  // store's ready and its macro enable are only a mux away from it. The pop
+  // looks only at the spare, so a line can leave the queue in every cycle.
+  logic       read_spare_valid;
+  logic [7:0] read_spare_slot;
+  logic [15:0] read_spare_meta;
+  logic       read_head_free;
+
+  assign queue_pop = (queue_count != 5'd0) & n2h_record_read_ready & !read_spare_valid
                    & ({1'b0, reads_in_flight} < {1'b0, forward_space});
   assign n2h_record_read_valid = queue_pop;
   assign n2h_record_read_slot = queue_slot[queue_head];
+  assign read_head_free = !read_valid | read_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_valid <= 1'b0;
+      read_spare_valid <= 1'b0;
+    end else if (read_head_free) begin
+      read_valid <= read_spare_valid | queue_pop;
+      read_spare_valid <= 1'b0;
     end else if (queue_pop) begin
-      read_valid <= 1'b1;
-    end else if (read_ready) begin
-      read_valid <= 1'b0;
+      read_spare_valid <= 1'b1;
     end
   end
 
+  // Move the spare or the popped line into the read register
   always_ff @(posedge clk) begin
-    if (queue_pop) begin
-      read_slot <= queue_slot[queue_head];
-      read_meta <= {queue_tag[queue_head], queue_slot[queue_head]};
+    if (read_head_free) begin
+      if (read_spare_valid) begin
+        read_slot <= read_spare_slot;
+        read_meta <= read_spare_meta;
+      end else if (queue_pop) begin
+        read_slot <= queue_slot[queue_head];
+        read_meta <= {queue_tag[queue_head], queue_slot[queue_head]};
+      end
+    end else if (queue_pop) begin
+      read_spare_slot <= queue_slot[queue_head];
+      read_spare_meta <= {queue_tag[queue_head], queue_slot[queue_head]};
     end
   end
 
