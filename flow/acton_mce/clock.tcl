@@ -88,10 +88,38 @@ proc net_driver {net} {
   return NULL
 }
 
+# Buffer each clock port that still meets a multiplexer directly
+# The builder leaves a shift clock with few sinks unbuffered, and no port may
+# meet logic without a buffer.
+set scan_clock_port_nets {}
+foreach clock [concat $scan_functional_clocks $scan_shift_clocks] {
+  set port_net [[$block findBTerm $clock] getNet]
+  set direct {}
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal] && ![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+      lappend direct $iterm
+    }
+  }
+  if {[llength $direct] == 0} {
+    continue
+  }
+  unset_dont_touch [get_nets [$port_net getName]]
+  insert_buffer -buffer_cell $clock_root_buffer -net [get_nets [$port_net getName]] \
+    -buffer_name ${clock}_port_buffer -net_name ${clock}_port
+  foreach iterm [$port_net getITerms] {
+    foreach output [[$iterm getInst] getITerms] {
+      if {[$output isOutputSignal]} {
+        lappend scan_clock_port_nets [[$output getNet] getName]
+      }
+    }
+  }
+  puts "clock: buffered $clock at its port ahead of [llength $direct] loads"
+}
+
 # Keep the clock ports' nets and the multiplexers as the builder left them
 # Repair would otherwise buffer the shift clock nets as data in func, where
 # they time nothing, and swap the multiplexers that balance the groups.
-set_dont_touch [get_nets [concat $scan_functional_clocks $scan_shift_clocks]]
+set_dont_touch [get_nets [concat $scan_functional_clocks $scan_shift_clocks $scan_clock_port_nets]]
 foreach root $clock_roots {
   set_dont_touch [sta::db_to_sta_inst [net_driver $root]]
 }
