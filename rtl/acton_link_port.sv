@@ -153,15 +153,24 @@ module acton_link_port (
   assign dat_valid = rx_dat_valid_q & active;
 
   // Free a request credit only when its response has left
-  assign freed[REQ] = lnk_tx_rsp_valid;
+  // A snoop answered RspIFwdM keeps its credit until its line has left too,
+  // so at most REQ_CREDITS lines wait in the read-out and its queue cannot
+  // overflow, however fast the snoops come.
+  localparam logic [1:0] RSP_I_FWD = 2'd1;
+
+  logic forward_freed;
+
+  assign freed[REQ] = lnk_tx_rsp_valid & (lnk_tx_rsp_opcode != RSP_I_FWD);
   assign freed[RSP] = rsp_valid;
   assign freed[DAT] = dat_valid;
+  assign forward_freed = lnk_tx_dat_valid;
 
   // Return receive credits
   always_comb begin
     for (int channel = 0; channel < 3; channel++) begin
       owed_pending[channel] = owed[channel] + 4'(freed[channel]);
     end
+    owed_pending[REQ] = owed_pending[REQ] + 4'(forward_freed);
   end
 
   always_ff @(posedge clk) begin
