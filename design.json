@@ -90,6 +90,7 @@
       "+test=fabric_reset",
       "+test=ecc",
       "+test=regs",
+      "+test=tracker",
       "+test=shift"
     ]
   },

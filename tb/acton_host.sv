@@ -90,6 +90,7 @@ module acton_host
   logic engine_credit_seen;
   longint unsigned reset_release_cycle;
   logic reset_seen;
+  int settling;
 
   // Credits the host grants for the engine's transmit channels
   int tx_initial [3];
@@ -111,9 +112,12 @@ module acton_host
   longint unsigned retry_sampled [int];
   logic [33:0] retry_line [int];
   logic [33:0] request_log [$];
+  int request_mark;
   logic [7:0] completion_tag [logic [33:0]];
   logic completion_retried [logic [33:0]];
   logic retried_since [logic [33:0]];
+  int publications;
+  int publication_number [logic [33:0]];
 
   response_t response_queue [$];
   beat_t beat_queue [$];
@@ -255,7 +259,7 @@ module acton_host
   endfunction
 
   // Release held requests at their due time, or back to back from now
-  function automatic void release_held(input logic back_to_back);
+  function automatic void release_held(input logic back_to_back, input int spacing);
     int position;
     position = 0;
     hold_all = 0;
@@ -265,12 +269,28 @@ module acton_host
       tag = held_tags[i];
       due = requests[tag].arrival + answer_delay - 1;
       if (back_to_back || due < cycle) begin
-        due = cycle + position;
+        due = cycle + position * spacing;
+        // Start a spaced release at the next edge, so that a race on its first answer is not late
+        if (spacing > 1) begin
+          due++;
+        end
       end
       schedule_answer(tag, due);
       position++;
     end
     held_tags.delete();
+  endfunction
+
+  // Answer the held request of one line at the next edge
+  function automatic void release_line(input logic [33:0] line);
+    foreach (held_tags[i]) begin
+      if (requests[held_tags[i]].line == line) begin
+        schedule_answer(held_tags[i], cycle + 1);
+        held_tags.delete(i);
+        return;
+      end
+    end
+    fail($sformatf("no held request for line %h", line));
   endfunction
 
   function automatic void schedule_answer(input logic [7:0] tag, input longint unsigned drive);
@@ -427,7 +447,22 @@ module acton_host
     return -1;
   endfunction
 
+  // Find the first request of a line since the mark
+  function automatic int first_request(input logic [33:0] line);
+    for (int i = request_mark; i < request_log.size(); i++) begin
+      if (request_log[i] == line) begin
+        return i;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic void mark_requests();
+    request_mark = request_log.size();
+  endfunction
+
   function automatic void reset_state();
+    publications = 0;
     req_credits = 0;
     rsp_credits = 0;
     dat_credits = 0;
@@ -469,12 +504,14 @@ module acton_host
     h2n_tokens = 0;
     producer_turn = 0;
     next_snoop_tag = 0;
+    request_mark = 0;
     max_latency = 0;
     latency_samples = 0;
     n2h_window_beats = 0;
     random_state = 32'h1234_5678;
     reset_seen = 0;
     reset_release_cycle = 0;
+    settling = 0;
     reset_state();
   end
 
@@ -703,6 +740,8 @@ module acton_host
       REQ_ITOM: begin
         owner_engine[line] = 1;
         note_completion(line, tag);
+        publication_number[line] = publications;
+        publications++;
         requests.delete(tag);
         if (consumer_auto) begin
           read_t read;
@@ -795,10 +834,14 @@ module acton_host
     lnk_tx_rsp_credit <= 0;
     lnk_tx_dat_credit <= 0;
 
+    // Leave the engine's outputs unjudged until its reset has acted
     if (!rst_n) begin
       reset_state();
       reset_seen = 1;
       reset_release_cycle = cycle + 1;
+      settling = 2;
+    end else if (settling > 0) begin
+      settling--;
     end else begin
       // Check engine outputs
       if (lnk_rx_req_credit || lnk_rx_rsp_credit || lnk_rx_dat_credit) begin

@@ -4,7 +4,7 @@
 module acton_mce_tb;
   import acton_bench_pkg::*;
 
-  localparam int SCRIPT_WORDS = 8192;
+  localparam int SCRIPT_WORDS = 16384;
   localparam longint unsigned WATCHDOG_CYCLES = 60000;
 
   // Command codes, as written by the case generator
@@ -47,6 +47,7 @@ module acton_mce_tb;
   localparam logic [7:0] OP_LINK_POKE = 8'h49;
   localparam logic [7:0] OP_RAW = 8'h4A;
   localparam logic [7:0] OP_FORGET = 8'h4B;
+  localparam logic [7:0] OP_HOST_ANSWER = 8'h4C;
   localparam logic [7:0] OP_NIC_READY = 8'h50;
   localparam logic [7:0] OP_MEASURE = 8'h51;
   localparam logic [7:0] OP_FIGURES = 8'h52;
@@ -55,6 +56,8 @@ module acton_mce_tb;
   localparam logic [7:0] OP_CHECK_RELEASED = 8'h55;
   localparam logic [7:0] OP_SHIFT = 8'h56;
   localparam logic [7:0] OP_CHECK_RECORD = 8'h57;
+  localparam logic [7:0] OP_MARK = 8'h58;
+  localparam logic [7:0] OP_CHECK_RUN = 8'h59;
 
   // Clocks and resets
   real period_ns;
@@ -138,6 +141,7 @@ module acton_mce_tb;
   int sequence_offset [2];
   logic sequence_known [2];
   string test_name;
+  int run_last;
 
   assign ahb_hready = ahb_hreadyout;
 
@@ -310,17 +314,23 @@ module acton_mce_tb;
   // routed netlist checks the chains.
 
   // Outputs stay quiet in reset and in the sweep after it
+  // The reset takes up to two edges to act, so a pulse of one edge is judged
+  // from the fifth edge after it fell.
   int reset_low_cycles;
+  longint unsigned reset_start;
   longint unsigned release_cycle;
 
   always @(posedge clk) begin
     if (!rst_n) begin
+      if (reset_low_cycles == 0) begin
+        reset_start = cycle;
+      end
       reset_low_cycles++;
       release_cycle = cycle + 1;
     end else begin
       reset_low_cycles = 0;
     end
-    if ((!rst_n && reset_low_cycles > 4) || (rst_n && cycle < release_cycle + 64)) begin
+    if ((!rst_n && reset_low_cycles > 4) || (rst_n && cycle < release_cycle + 64 && cycle > reset_start + 4)) begin
       if (lnk_tx_req_valid || lnk_tx_rsp_valid || lnk_tx_dat_valid || lnk_rx_req_credit || lnk_rx_rsp_credit
           || lnk_rx_dat_credit || nic_tx_valid || nic_rx_ready || nic_rx_credit_valid) begin
         fail("engine output active in core reset or sweep");
@@ -575,6 +585,7 @@ module acton_mce_tb;
     logic [33:0] line;
     int direction;
     int sequence_expected;
+    int completion;
     direction = command.a[0];
     line = slot_line(direction, command.b[7:0]);
     read_register(direction == H2N ? 12'h060 : 12'h064, low);
@@ -585,15 +596,21 @@ module acton_mce_tb;
       return;
     end
 
+    // Number N2H records in the order of their GOs where Retry reorders them
+    completion = int'(command.e[15:0]);
+    if (command.e[31]) begin
+      completion = host.publication_number[line] + 1;
+    end
+
     // The first record fixes whether sequences count from zero or one
     if (!sequence_known[direction]) begin
-      sequence_offset[direction] = int'(record[15:0]) - int'(command.e);
+      sequence_offset[direction] = int'(record[15:0]) - completion;
       sequence_known[direction] = 1;
       if (sequence_offset[direction] != 0 && sequence_offset[direction] != -1) begin
-        fail($sformatf("record sequence %0d for completion %0d", record[15:0], command.e));
+        fail($sformatf("record sequence %0d for completion %0d", record[15:0], completion));
       end
     end
-    sequence_expected = (int'(command.e) + sequence_offset[direction]) & 16'hFFFF;
+    sequence_expected = (completion + sequence_offset[direction]) & 16'hFFFF;
     if (int'(record[15:0]) != sequence_expected || record[23:16] != host.completion_tag[line]
         || record[29:24] != command.c[5:0] || record[30] != 1'b0
         || record[31] != host.completion_retried[line] || record[33:32] != command.d[1:0]) begin
@@ -788,7 +805,10 @@ module acton_mce_tb;
         host.set_hold(command.a[0]);
       end
       OP_HOST_RELEASE: begin
-        host.release_held(command.a[0]);
+        host.release_held(command.a[0], command.c == 0 ? 1 : int'(command.c));
+      end
+      OP_HOST_ANSWER: begin
+        host.release_line(slot_line(command.a[0], command.b[7:0]));
       end
       OP_PLAN: begin
         host.add_plan(slot_line(command.a[0], command.b[7:0]), command.c[0], command.d, command.e, command.c[1]);
@@ -828,6 +848,25 @@ module acton_mce_tb;
           fail($sformatf("engine owns %0d lines of slots %0d..%0d, expected %0d", total, command.b[7:0],
                          command.b[7:0] + command.c - 1, command.d));
         end
+      end
+      OP_MARK: begin
+        host.mark_requests();
+        run_last = -1;
+      end
+      OP_CHECK_RUN: begin
+        int previous;
+        previous = command.d[0] ? run_last : -1;
+        for (int i = 0; i < int'(command.c); i++) begin
+          int position;
+          position = host.first_request(slot_line(command.a[0], command.b[7:0] + i));
+          if (position < 0) begin
+            fail($sformatf("no request for slot %0d since the mark", command.b[7:0] + i));
+          end else if (position <= previous) begin
+            fail($sformatf("request for slot %0d left out of age order", command.b[7:0] + i));
+          end
+          previous = position;
+        end
+        run_last = previous;
       end
       OP_RAW: begin
         host.queue_raw(command.a, command.b[1:0], command.c[7:0]);
@@ -897,6 +936,7 @@ module acton_mce_tb;
     rst_n = 0;
     ahb_hresetn = 0;
     reset_low_cycles = 0;
+    reset_start = 0;
     release_cycle = 0;
     scan_mode = 0;
     scan_en = 0;
@@ -909,6 +949,7 @@ module acton_mce_tb;
     cycle = 0;
     sequence_known[0] = 0;
     sequence_known[1] = 0;
+    run_last = -1;
     window_base[H2N] = '0;
     window_base[N2H] = '0;
     for (int i = 0; i < SCRIPT_WORDS; i++) begin

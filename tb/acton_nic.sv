@@ -282,12 +282,19 @@ module acton_nic
     tail[c] = (tail[c] + 1) % ring_size[N2H][c];
   endtask
 
+  // The engine takes a core reset up to two edges after rst_n falls, so its
+  // outputs are left unjudged for two edges after the last low one.
+  int settling;
+
   always @(posedge clk) begin
     if (!rst_n) begin
       reset_state();
       nic_rx_valid <= 0;
       nic_tx_ready <= 0;
       ready_now = 0;
+      settling = 2;
+    end else if (settling > 0) begin
+      settling--;
     end else begin
       // Check transmit handshake
       if (stalled) begin
