@@ -59,9 +59,9 @@ bench:
 ci: ci-function ci-flow
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage -j $(THREADS) --out $(BUILD)/signoff/ci-function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci-function
 
-ci-flow: place check-placed check-placed-bad equiv-layout check-floorplan check-floorplan-bad
+ci-flow: place check-placed check-placed-bad equiv-layout check-floorplan check-floorplan-bad ci-early
 
 ci-early: $(PNR_DIR)/6_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/6_place.def -j $(THREADS) --out $(BUILD)/signoff/ci-early

@@ -119,10 +119,11 @@ $(PNR_DIR)/10_final.gds: $(call stamp,10_final_gds,flow/merge_gds.py $(PNR_DIR)/
 	  LAYOUT_ALLOW_EMPTY="fakeram*" \
 	  klayout -zz -r flow/merge_gds.py 2>&1 | tee $(PNR_DIR)/logs/10_final_gds.log
 
-# Picture of the routed layout
+# Picture of the routed layout, shrunk for the README
 final-picture: $(PNR_DIR)/10_final.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(PNR_DIR)/10_final.def \
 	  LAYOUT_PICTURE=$(PNR_DIR)/10_final.png $(OPENROAD) -no_init -exit flow/picture.tcl
+	convert $(PNR_DIR)/10_final.png -resize 600x600 -colors 16 doc/layout.png
 
 # Hand-off views: layout, abstract, timing views by corner, netlist,
 # parasitics and constraints
