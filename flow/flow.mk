@@ -4,6 +4,9 @@ PNR_DIR ?= $(BUILD)/pnr
 SYNTH_NETLIST ?= $(BUILD)/syn/acton_mce.v
 LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
 LAYOUT_SDC ?= constraints/func.sdc
+# The flow scripts and the platform views of the installed tools
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 OPENROAD ?= openroad
 PYTHON ?= python3
