@@ -11,7 +11,7 @@ inputs, which reach their flops through a little logic. A valid/ready transfer
 takes place when both are high at a rising edge. The behaviour behind the ports
 is specified in *ACTON-MCE specification*.
 
-The top has one parameter, ``TRACKER_ENTRIES`` (16 to 48, default 38), which
+The top has one parameter, ``TRACKER_ENTRIES`` (16 to 48, default 40), which
 sets the number of tracker entries and so the range of request tags.
 
 
@@ -493,10 +493,10 @@ leave in the order of their decisions. The data beats of ``RspIFwdM``
 responses leave in the order in which their slots are read, which is the
 order of the responses.
 
-The link partner must return data credits so that no more than 20
-``RspIFwdM`` lines wait for them at once. A further ``RspIFwdM`` would be sent
-without its data, as described in *ACTON-MCE specification*, section Protocol
-errors.
+The request credit of a snoop that is answered ``RspIFwdM`` returns only
+after its data beat has left on ``lnk_tx_dat``. Every other snoop's credit
+returns when its response leaves. A partner that sends snoops as fast as its
+credits allow therefore never has more than eight lines waiting for data.
 
 
 NIC port rules

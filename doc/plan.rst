@@ -588,10 +588,12 @@ sets ``IRQ_STATUS`` bit 1. Several errors in one cycle are all counted.
      - Answered ``RspIFwdM``, but no data follows and the slot stays
        ``READING``
 
-The last row can be reached only when more than 20 ``RspIFwdM`` lines wait
-for link data credits at once (16 in the read-out queue and 4 in the transmit
-data buffer). The link partner must return data credits so that no more than
-20 wait.
+The last row cannot be reached while the partner keeps to its request
+credits. A snoop answered ``RspIFwdM`` holds its request credit until its
+data beat has left, so at most eight lines are in the read-out, against a
+queue of 16. Before this rule a burst of 37 snoops overflowed the queue with
+every data credit at hand, because the transmit data buffer passes four lines
+in about seven cycles (run readout-1).
 
 A snoop that hits neither window is answered ``RspI`` and is not an error. If
 both windows are set to one base, a snoop is taken as H2N.
@@ -802,7 +804,8 @@ Each ``RspIFwdM`` decision enters a 16-entry read-out queue, in the order of
 the decisions. The oldest entry is taken once the record port takes a read and
 the transmit data buffer has room for its line beyond the reads already in
 flight. Its record is read at once and the slot store one cycle later from a
-register. The line enters the transmit data buffer four edges after the store
+register. A spare register stands behind that one, so the queue can give up
+an entry in every cycle while the store holds a read back. The line enters the transmit data buffer four edges after the store
 took the read, and the slot becomes ``FREE`` one edge after that. Only then
 can the release pointer pass the slot and return its NIC credit. The buffer
 keeps the line until a transmit data credit lets it leave on ``lnk_tx_dat``.
@@ -897,19 +900,23 @@ one cycle later on average, because the request channel is shared. Its
 response is sampled at E0 of its own path and frees the entry at E1. An entry
 therefore lives about 70 cycles, and full rate needs 0.5 x 70 = 35 entries.
 ``Retry`` and bursts need about 10% more, so ``TRACKER_ENTRIES`` must be at
-least 38. The parameter may range from 16 to 48, its default is 38, and the
-throughput that the workload measures decides whether 38 is enough. With 38
-entries the workload of commit 9af10cc exceeds 16 bytes/ns in both directions
-(table below).
+least 38. The parameter may range from 16 to 48, and the throughput that the
+workload measures decides the count. The workload offers 18.75 bytes/ns each
+way. With 38 entries and the read-out of commit 0057a75, which took a line
+from its queue only every second cycle, it measured 18.54 bytes/ns H2N and
+16.20 N2H. Once the read-out could take a line in every cycle, N2H fell to
+15.99 with 38 entries, under the 16 bytes/ns goal, and rose to 17.64 with 40
+(run readout-1). ``TRACKER_ENTRIES`` is therefore 40.
 
 Among the values of at least 38, the one nearest the planned size of 50,000
 placed cells was to be taken. Trial synthesis put the block at about 113,000
 cells with 38 entries, of which an entry takes about 650, and even 16 entries
 would leave about 99,000. The slot tables and slot stores hold about two
-thirds of the logic. So 38 stands, and the planned size is corrected to about
-130,000 placed cells (the synthesized count and about 15% for hold buffers,
-the clock tree and repair). This lies within the specification's size limit
-of 150,000 synthesized cells.
+thirds of the logic. So no count comes near 50,000, the workload sets it, and
+the planned size is corrected to about 130,000 placed cells (the synthesized
+count and about 15% for hold buffers, the clock tree and repair). The
+specification's size check allows 1.5 times its planned 100,000 cells in the
+synthesized netlist.
 
 .. list-table::
    :header-rows: 1
@@ -917,14 +924,16 @@ of 150,000 synthesized cells.
 
    * - Figure
      - Value
-   * - ``TRACKER_ENTRIES`` at trial synthesis
-     - 38
-   * - H2N throughput, bytes/ns (``test=workload``, commit 9af10cc)
-     - 18.54
-   * - N2H throughput, bytes/ns (``test=workload``, commit 9af10cc)
-     - 16.20
-   * - Placed cells (planned 130,000)
-     - full sign-off run pending
+   * - ``TRACKER_ENTRIES``
+     - 40
+   * - Synthesized cells with 38 entries (commit 8e00beb)
+     - 112,108
+   * - Synthesized cells with 40 entries (commit 1dc7b3b)
+     - 114,537
+   * - H2N throughput, bytes/ns (``test=workload``, commit e94fd7f)
+     - 18.76
+   * - N2H throughput, bytes/ns (``test=workload``, commit e94fd7f)
+     - 17.77
 
 Snoop latency
 -------------
@@ -980,7 +989,8 @@ Link credits and queues
 The response queue behind the response output register holds ten entries.
 Every snoop holds a request credit until its response leaves the port, held
 snoops included, so at most eight responses can wait and the queue never
-fills. Snoop responses therefore never stall the snoop pipeline. The transmit
+fills. A snoop answered ``RspIFwdM`` keeps its credit until its data beat has
+left too, so at most eight lines are in the read-out at once. Snoop responses therefore never stall the snoop pipeline. The transmit
 data buffer holds four lines, enough for 0.25 ``RspIFwdM`` lines a cycle over a
 credit loop of up to 16 cycles. The engine counts up to 63 transmit credits a
 channel.

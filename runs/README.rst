@@ -1,0 +1,38 @@
+====
+Runs
+====
+
+Each run below decided something. Its record gives the cause, the fix and a
+few report lines. The sign-off command keeps its own figures in
+``signoff.csv``, which ``signoff run --record`` writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 48 30
+
+   * - Run
+     - Commit
+     - What it decided
+     - Record
+   * - trial-synthesis
+     - 8e00beb
+     - 112,108 cells with 38 tracker entries, so the entry count stays at
+       its lower bound
+     - `trial-synthesis.rst <trial-synthesis.rst>`_
+   * - full-1
+     - a00eac7
+     - First routed layout and first full sign-off of ``ir=func``: the
+       bench's scan-out check, the AHB inputs, the shift clock ports and
+       the audit's time-out failed it
+     - `full-1.rst <full-1.rst>`_
+   * - mutants-1
+     - a00eac7
+     - 20 of 30 and 10 of 20 mutants caught, under both bars; the bench
+       gained the tracker run and reset, ring and Retry steps
+     - `mutants-1.rst <mutants-1.rst>`_
+   * - readout-1
+     - 1dc7b3b
+     - The N2H read-out took a line every second cycle and overflowed in
+       bursts; after the fix 38 entries gave 15.99 bytes/ns N2H, so the
+       tracker has 40
+     - `readout-1.rst <readout-1.rst>`_
