@@ -6,16 +6,17 @@ The plan was reviewed before design work against the requirements alone, by
 working concrete cases through it. Each fault below was shown with a failing
 case, and the plan was fixed before the RTL was written. R1 to R17 come from
 the first pass. D1 to D6 come from a second pass over the same plan and were
-settled in the specification. No target was relaxed.
+settled in the specification. B1 was found later by a testbench probe of the
+RTL and changed the link port's credit rule. No target was relaxed.
 
 The fifth column names the testbench run, protocol model or sign-off check
 that covers each row, and *ACTON-MCE specification* gives the rules that the
-fixes introduced. The status is that of the covering runs on commit 9af10cc.
-On that commit all ten testbench runs pass in the simulator (``make bench``),
-the design, bench and coverage groups of the sign-off command pass, and all 14
-runs of ``make model`` pass, each run of an earlier rule finding its
-counterexample. The full sign-off run of the layout has not been made on the
-current design, so the rows that rest on it stay open.
+fixes introduced. The status is that of the covering runs on the frozen RTL
+of commit e94fd7f. On it all eleven testbench runs pass (``make bench``), and
+the layout of run full-2 was checked by the full sign-off run of
+``ir=shift`` and by the power and IR checks of ``ir=func``. The protocol
+models were last run on commit 9af10cc, where all 14 runs of ``make model``
+passed, each run of an earlier rule finding its counterexample.
 
 .. list-table::
    :header-rows: 1
@@ -113,7 +114,7 @@ current design, so the rows that rest on it stay open.
      - ``scan_en`` constrained against each group's own clock, cross-clock
        paths through it cut with a written reason.
      - sign-off timing in shift at SS and FF
-     - full sign-off run pending
+     - passes (slack in shift, run full-2)
    * - R12
      - Sign-off adds the required macro power to the Liberty power of a free
        running macro clock, 19 to 38 mW too much.
@@ -122,13 +123,15 @@ current design, so the rows that rest on it stay open.
        figures become the required power less the Liberty power at RTL
        freeze.
      - sign-off power and IR drop, both modes
-     - full sign-off run pending
+     - open: power and IR pass in both modes, but the limits still hold the
+       required totals; the Liberty power is 15.75 mW in func and 5.55 mW in
+       shift (run full-2)
    * - R13
      - Macro clock pins on no group multiplexer are unclocked in shift.
      - minor
      - Each macro joins the shift group of its region.
      - sign-off timing in shift
-     - full sign-off run pending
+     - passes (slack in shift, run full-2)
    * - R14
      - Transmit credits returned while the engine's reset synchronizer
        settles are lost.
@@ -155,14 +158,14 @@ current design, so the rows that rest on it stay open.
        130,000 placed cells. The synthesized count stays within the 150,000
        that sign-off accepts.
      - placed-cell figure in every run record
-     - full sign-off run pending
+     - 114,762 synthesized, 137,871 placed (run full-2)
    * - R17
      - The macros have only a typical view, so sign-off derates the 218 ps
        read to 240 ps.
      - minor
      - The budget uses 240 ps and macro timing figures are estimates.
      - sign-off timing
-     - full sign-off run pending
+     - passes (slack, run full-2)
    * - D1
      - A snoop matched against an entry whose data completes before the
        decision is held in a released entry and never answered. A delivery
@@ -223,4 +226,15 @@ current design, so the rows that rest on it stay open.
        M8 and M9 mesh and the sign-off feed points follow it. The current
        floorplan has 27 bumps (13 VDD, 14 VSS) and 216 M9 feed points.
      - sign-off IR drop in function and shift
-     - full sign-off run pending
+     - passes (IR drop func 1.80%, shift 0.44%, run full-2)
+   * - B1
+     - Snoops that read published N2H lines back to back overflow the
+       16-entry read-out queue with every data credit at hand, because
+       ``RspIFwdM`` leaves in every cycle and the transmit data buffer passes
+       four lines in about seven. The last lines are answered without data.
+     - serious
+     - The read-out takes a line in every cycle, and a snoop answered
+       ``RspIFwdM`` keeps its request credit until its line has left, so at
+       most eight lines are in the read-out.
+     - ``test=tracker``, read-out burst over a 40-slot ring
+     - passes

@@ -36,3 +36,9 @@ few report lines. The sign-off command keeps its own figures in
        bursts; after the fix 38 entries gave 15.99 bytes/ns N2H, so the
        tracker has 40
      - `readout-1.rst <readout-1.rst>`_
+   * - full-2
+     - 29b41de
+     - Routed layout of the frozen RTL with no overflow, router violation or
+       antenna violation; every sign-off group that finished passed, and
+       the four audit groups did not finish
+     - `full-2.rst <full-2.rst>`_
