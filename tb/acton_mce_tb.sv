@@ -138,8 +138,6 @@ module acton_mce_tb;
   logic host_rx_dat_valid;
 
   command_t script [SCRIPT_WORDS];
-  int sequence_offset [2];
-  logic sequence_known [2];
   string test_name;
   int run_last;
 
@@ -314,8 +312,9 @@ module acton_mce_tb;
   // routed netlist checks the chains.
 
   // Outputs stay quiet in reset and in the sweep after it
-  // The reset takes up to two edges to act, so a pulse of one edge is judged
-  // from the fifth edge after it fell.
+  // The core is reset at the edge after the synchronizer samples rst_n low, so
+  // the outputs are judged from the edge after that, also after a pulse of one
+  // edge.
   int reset_low_cycles;
   longint unsigned reset_start;
   longint unsigned release_cycle;
@@ -330,7 +329,7 @@ module acton_mce_tb;
     end else begin
       reset_low_cycles = 0;
     end
-    if ((!rst_n && reset_low_cycles > 4) || (rst_n && cycle < release_cycle + 64 && cycle > reset_start + 4)) begin
+    if ((!rst_n && reset_low_cycles > 2) || (rst_n && cycle < release_cycle + 64 && cycle > reset_start + 1)) begin
       if (lnk_tx_req_valid || lnk_tx_rsp_valid || lnk_tx_dat_valid || lnk_rx_req_credit || lnk_rx_rsp_credit
           || lnk_rx_dat_credit || nic_tx_valid || nic_rx_ready || nic_rx_credit_valid) begin
         fail("engine output active in core reset or sweep");
@@ -602,15 +601,8 @@ module acton_mce_tb;
       completion = host.publication_number[line] + 1;
     end
 
-    // The first record fixes whether sequences count from zero or one
-    if (!sequence_known[direction]) begin
-      sequence_offset[direction] = int'(record[15:0]) - completion;
-      sequence_known[direction] = 1;
-      if (sequence_offset[direction] != 0 && sequence_offset[direction] != -1) begin
-        fail($sformatf("record sequence %0d for completion %0d", record[15:0], completion));
-      end
-    end
-    sequence_expected = (completion + sequence_offset[direction]) & 16'hFFFF;
+    // Completions count from one, and sequences from zero after the core reset
+    sequence_expected = (completion - 1) & 16'hFFFF;
     if (int'(record[15:0]) != sequence_expected || record[23:16] != host.completion_tag[line]
         || record[29:24] != command.c[5:0] || record[30] != 1'b0
         || record[31] != host.completion_retried[line] || record[33:32] != command.d[1:0]) begin
@@ -673,8 +665,6 @@ module acton_mce_tb;
         @(posedge clk);
         #(period_ns * 0.3);
         rst_n = command.a[0];
-        sequence_known[0] = 0;
-        sequence_known[1] = 0;
       end
       OP_FABRIC_RESET: begin
         @(posedge hclk);
@@ -947,8 +937,6 @@ module acton_mce_tb;
     measure_stop_ns = 0.0;
     errors = 0;
     cycle = 0;
-    sequence_known[0] = 0;
-    sequence_known[1] = 0;
     run_last = -1;
     window_base[H2N] = '0;
     window_base[N2H] = '0;

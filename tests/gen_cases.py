@@ -277,6 +277,13 @@ class Script:
         self.emit("CHECK_RECORD", a=direction, b=slot, c=number, d=flags, e=sequence,
                   note=f"{'n2h' if direction else 'h2n'} slot {slot}")
 
+    def check_stream_record(self, number):
+        # Check the record of the last slot that a drained stream delivered
+        channel = self.model.channels[H2N][number]
+        slot = channel.base + (channel.head - 1) % channel.size
+        self.records[H2N][slot] = (self.completions[H2N], number, 0)
+        self.check_record(H2N, slot)
+
     # Request order since the mark
     def mark(self):
         self.emit("MARK")
@@ -619,6 +626,27 @@ def races(script):
     script.quiet(allow_held=True, deliveries=False, timeout=4000)
     script.release()
     script.quiet()
+
+    # Meet a run of deliveries with hand-off beats on consecutive cycles
+    # The beats start at three phases of the delivery cadence, because the
+    # record port's queue fills only when two record reads fall in the burst.
+    for delay in (4, 5, 6):
+        script.step(f"record burst {delay}")
+        script.nic_ready(0)
+        slots = script.ring_slots(6, 24)
+        for slot in slots[:8]:
+            script.store(slot)
+        script.quiet(deliveries=False)
+        script.hold(True)
+        for slot in slots[8:]:
+            script.store(slot)
+        script.quiet(allow_held=True, deliveries=False)
+        script.nic_ready(1)
+        script.wait(delay)
+        script.release(back_to_back=True)
+        script.quiet()
+        script.check_record(H2N, slots[-1])
+
     script.emit("CHECK_CREDITS")
     script.counters()
 
@@ -867,6 +895,7 @@ def core_reset(script, first=True):
     script.stream_h2n(0, 300)
     script.stream_n2h(1, 300)
     script.quiet(timeout=20000)
+    script.check_stream_record(0)
     script.emit("CHECK_CREDITS")
     script.counters()
 
@@ -899,6 +928,29 @@ def core_reset(script, first=True):
     script.stream_h2n(0, 100)
     script.stream_n2h(1, 100)
     script.quiet()
+    script.check_stream_record(0)
+    script.emit("CHECK_CREDITS")
+    script.counters()
+
+    # Reset for one clock edge at four phases of a run of deliveries
+    for phase in range(4):
+        script.step(f"delivery reset {phase}")
+        script.stream_h2n(0, 400)
+        script.wait(200 + phase)
+        script.hold(True)
+        script.wait(2)
+        script.core_reset(True)
+        script.core_reset(False)
+        script.emit("HOST_HOLD", a=0)
+        script.wait(20)
+        script.prologue()
+        script.channel(H2N, 0, 0, 16)
+        script.wait_armed([0])
+
+    script.step("after delivery resets")
+    script.stream_h2n(0, 50)
+    script.quiet()
+    script.check_stream_record(0)
     script.emit("CHECK_CREDITS")
     script.counters()
 
@@ -937,6 +989,7 @@ def fabric_reset(script):
 
     script.step("drain")
     script.quiet(timeout=30000)
+    script.check_stream_record(0)
     script.emit("CHECK_CREDITS")
     script.counters()
 
