@@ -56,6 +56,7 @@ say "[llength $sinks] register and macro clock pins"
 # shift is measured first.
 array set group_of {}
 set lines {}
+set extremes {}
 foreach {mode sdc} $modes {
   set clocks [all_clocks]
   if {[llength $clocks]} {
@@ -78,6 +79,7 @@ foreach {mode sdc} $modes {
   # Collect the late arrival of the rising edge at each sink
   array unset latency
   array unset early_latency
+  array unset sink_names
   set unclocked {}
   foreach pin $sinks {
     set pin_name [get_full_name $pin]
@@ -108,6 +110,7 @@ foreach {mode sdc} $modes {
     foreach key $keys {
       lappend latency($key) [expr {$late - $origin($clock)}]
       lappend early_latency($key) [expr {$early - $origin($clock)}]
+      lappend sink_names($key) $pin_name
     }
   }
   if {[llength $unclocked]} {
@@ -147,6 +150,14 @@ foreach {mode sdc} $modes {
       lappend lines [format "%-6s %-6s %-10s %-16s %7d %9.1f %9.1f %9.1f %9.1f %9.1f %9.1f" \
         $corner $mode [lindex [split $key ,] 0] $scope $count $low $mean $high [expr {$high - $low}] \
         $earliest [expr {$high - $earliest}]]
+
+      # Name the sinks that set the skew
+      set first [lsearch -exact -real $latency($key) $low]
+      set last [lsearch -exact -real $latency($key) $high]
+      lappend extremes [format "%-6s %-6s %-10s %-16s %9.1f %s" $corner $mode [lindex [split $key ,] 0] $scope \
+        $low [lindex $sink_names($key) $first]]
+      lappend extremes [format "%-6s %-6s %-10s %-16s %9.1f %s" $corner $mode [lindex [split $key ,] 0] $scope \
+        $high [lindex $sink_names($key) $last]]
     }
   }
   say "$mode measured"
@@ -161,6 +172,9 @@ puts $stream "# min, mean, max and skew from late arrivals, early and ocv_skew f
 puts $stream "# Layout $layout_def, wires $wires"
 puts $stream $header
 puts $stream [join $lines \n]
+puts $stream ""
+puts $stream "# Earliest and latest sink of each row, late arrival in ps"
+puts $stream [join $extremes \n]
 close $stream
 puts $header
 puts [join $lines \n]
