@@ -8,9 +8,10 @@ include = [
 name = "acton_mce-$ir"
 design = "design.json"
 
-# The routed timing audit goes port by port over 2,300 ports and took more
-# than the default hour at the slow corner
-patience = 2
+# The routed timing audit goes port by port over 2,362 ports. At the slow
+# corner it took 83 minutes in func and is on course for about three hours in
+# shift, where every port is timed against four clocks.
+patience = 4
 
 # The tester drives the shift clocks 2.5 ns apart from one time base
 related_clocks = [["shift_clk0", "shift_clk1", "shift_clk2", "shift_clk3"]]
