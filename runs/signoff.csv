@@ -1,0 +1,13 @@
+name,figure,value
+acton_mce-func,bench_h2n_bytes_per_ns,18.76
+acton_mce-func,bench_n2h_bytes_per_ns,17.77
+acton_mce-func,bench_snoop_latency_cycles,5
+acton_mce-func,cell_area_um2,19961.1
+acton_mce-func,core_area_um2,77189.5
+acton_mce-func,die_area_um2,78400
+acton_mce-func,hold_slack_ns,0.009264
+acton_mce-func,period_ns,1
+acton_mce-func,power_mw,106.43
+acton_mce-func,setup_slack_ns,0.048468
+acton_mce-func,synth_cells,114748
+acton_mce-func,wire_length_um,1.27035e+06
