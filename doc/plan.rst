@@ -1140,9 +1140,9 @@ changes it only while the clocks are stopped.
    * - Figure
      - Value
    * - Scan flops
-     - full sign-off run pending
+     - 22,280 in 32 chains (run full-2)
    * - Longest and shortest chain
-     - full sign-off run pending
+     - 697 and 696 flops (run full-2)
 
 Core reset alone
 ----------------
@@ -1260,11 +1260,12 @@ freeze decides the final outline.
    * - Figure
      - Value
    * - Standard-cell area at RTL freeze
-     - pending RTL freeze
+     - 16,377 um² after the scan swap, with 249 um² of taps (run full-2,
+       commit e94fd7f)
    * - Utilization over the L at RTL freeze
-     - pending RTL freeze
+     - 52.1% (30,192 of 57,896 um²), 58.3% routed (run full-2)
    * - Bounding box at RTL freeze
-     - pending RTL freeze
+     - 280.0 x 280.0 um, notch from (140.0, 140.0) um (run full-2)
 
 Regions
 -------
@@ -1401,7 +1402,9 @@ The functional case adds 4, 2.5, 1.5 and 0.6 mW for each 256x128, 256x64,
 macro. Sign-off adds these figures to each macro's own Liberty power. At RTL
 freeze each figure becomes the required power less the macro's own Liberty
 power at the workload, read from the power report, so that the total per
-macro equals the requirement. Until then the macro power is overstated.
+macro equals the requirement. The limits have not been changed at RTL
+freeze, so the power and drop in the table below still count each macro's
+Liberty power on top of its required figure.
 
 .. list-table::
    :header-rows: 1
@@ -1411,14 +1414,14 @@ macro equals the requirement. Until then the macro power is overstated.
      - Functional
      - Shift
    * - Total power
-     - full sign-off run pending
-     - full sign-off run pending
+     - 106.4 mW (run signoff-1)
+     - 21.9 mW (run signoff-1)
    * - Worst static drop, VDD
-     - full sign-off run pending
-     - full sign-off run pending
+     - 1.80% (run signoff-1)
+     - 0.44% (run signoff-1)
    * - Worst static drop, VSS
-     - full sign-off run pending
-     - full sign-off run pending
+     - 1.50% (run signoff-1)
+     - 0.44% (run signoff-1)
 
 
 Timing budgets

@@ -42,3 +42,9 @@ few report lines. The sign-off command keeps its own figures in
        antenna violation; every sign-off group that finished passed, and
        the four audit groups did not finish
      - `full-2.rst <full-2.rst>`_
+   * - signoff-1
+     - 94a9c9d, c1b0445
+     - Full sign-off of the full-2 layout in both variants. The shift-mode
+       timing audit needs about two and a half hours, so the configuration
+       takes ``patience = 4``
+     - `signoff-1.rst <signoff-1.rst>`_
