@@ -13,10 +13,10 @@ The fifth column names the testbench run, protocol model or sign-off check
 that covers each row, and *ACTON-MCE specification* gives the rules that the
 fixes introduced. The status is that of the covering runs on the frozen RTL
 of commit e94fd7f. On it all eleven testbench runs pass (``make bench``), and
-the layout of run full-2 was checked by the full sign-off run of
-``ir=shift`` and by the power and IR checks of ``ir=func``. The protocol
-models were last run on commit 9af10cc, where all 14 runs of ``make model``
-passed, each run of an earlier rule finding its counterexample.
+the layout of run full-2 was checked by the full sign-off runs of both
+variants in run signoff-1. The protocol models were last run on commit
+e296161, where all 14 runs of ``make model`` passed, each run of an earlier
+rule finding its counterexample.
 
 .. list-table::
    :header-rows: 1
