@@ -83,3 +83,9 @@ min = 16.0
 [[goal]]
 figure = "bench_max_snoop_latency_cycles"
 max = 6
+
+# Outline at RTL freeze: 280 x 280 um with the north-east quarter notched,
+# which puts the synthesized cells, taps and SRAMs at 52% of the L
+[[goal]]
+figure = "die_area_um2"
+max = 78400
