@@ -40,6 +40,7 @@ include tools/tools.mk
 
 # Layout stages
 include flow/flow.mk
+include flow/views.mk
 
 # Project checks beyond sign-off
 include checks/checks.mk
