@@ -149,12 +149,19 @@ foreach entry $macro_gates {
 # Hung one level up, the SRAMs were still clocked 20 to 40 ps after their
 # registers, which cost the read paths setup and took 2,000 more hold
 # buffers. Two levels up they run up to 35 ps ahead of them.
+# The leaves are listed before any gate is hung, because a hung gate makes
+# its tree net a leaf, and a gate hung two levels above that one landed
+# next to the root, 76 ps ahead of the next sink of its group.
+set root_leaves [dict create]
+foreach root $clock_roots {
+  dict set root_leaves $root [tree_leaves $root]
+}
 foreach entry $macro_gates {
   lassign $entry gate root pin
   lassign [$gate getLocation] gate_x gate_y
   set best NULL
   set best_distance 0
-  foreach leaf [tree_leaves $root] {
+  foreach leaf [dict get $root_leaves $root] {
     set driver [net_driver $leaf]
     if {$driver eq "NULL"} {
       continue
