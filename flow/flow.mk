@@ -91,11 +91,12 @@ LAYOUT_SHIFT_SDC ?= constraints/shift.sdc
 LAYOUT_LATE = $(LAYOUT_COMMON) $(LAYOUT_BLOCK)/scan.tcl $(LAYOUT_SHIFT_SDC)
 LAYOUT_LATE_ENV = SHIFT_SDC=$(LAYOUT_SHIFT_SDC)
 
-.PHONY: cts global-route route final gds final-picture
+.PHONY: cts global-route route eco final gds final-picture
 
 cts: $(PNR_DIR)/7_cts.odb
 global-route: $(PNR_DIR)/8_grt.odb
 route: $(PNR_DIR)/9_route.odb
+eco: $(PNR_DIR)/9_eco.odb
 final: $(PNR_DIR)/10_final.odb
 gds: $(PNR_DIR)/10_final.gds
 
@@ -108,7 +109,11 @@ $(PNR_DIR)/8_grt.odb: $(call stamp,8_grt,flow/lib/route.tcl $(LAYOUT_LATE) $(PNR
 $(PNR_DIR)/9_route.odb: $(call stamp,9_route,flow/lib/route.tcl $(LAYOUT_LATE) $(PNR_DIR)/8_grt.odb)
 	$(call layout_stage,9_route,flow/lib/route.tcl,$(LAYOUT_LATE_ENV) ROUTE_STEP=detailed)
 
-$(PNR_DIR)/10_final.odb: $(call stamp,10_final,flow/lib/finish.tcl $(LAYOUT_LATE) $(PNR_DIR)/9_route.odb)
+# Repair what the extracted routes still miss, or keep the routed database
+$(PNR_DIR)/9_eco.odb: $(call stamp,9_eco,flow/lib/eco.tcl $(LAYOUT_BLOCK)/eco.tcl $(LAYOUT_LATE) $(PNR_DIR)/9_route.odb)
+	$(call layout_stage,9_eco,flow/lib/eco.tcl,$(LAYOUT_LATE_ENV))
+
+$(PNR_DIR)/10_final.odb: $(call stamp,10_final,flow/lib/finish.tcl $(LAYOUT_LATE) $(PNR_DIR)/9_eco.odb)
 	$(call layout_stage,10_final,flow/lib/finish.tcl,$(LAYOUT_LATE_ENV))
 
 # Merge the cells' layouts into the routed DEF
@@ -122,8 +127,11 @@ $(PNR_DIR)/10_final.gds: $(call stamp,10_final_gds,flow/merge_gds.py $(PNR_DIR)/
 	  LAYOUT_ALLOW_EMPTY="fakeram*" \
 	  klayout -zz -r flow/merge_gds.py 2>&1 | tee $(PNR_DIR)/logs/10_final_gds.log
 
-# Picture of the routed layout, shrunk for the README
+# Picture of the routed layout by unit, shrunk for the README
+# The GUI is started offscreen, because without it the unit colours and
+# labels are left out of the image.
+FINAL_PICTURE ?= doc/layout.png
 final-picture: $(PNR_DIR)/10_final.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(PNR_DIR)/10_final.def \
-	  LAYOUT_PICTURE=$(PNR_DIR)/10_final.png $(OPENROAD) -no_init -exit flow/picture.tcl
-	convert $(PNR_DIR)/10_final.png -resize 600x600 -colors 16 doc/layout.png
+	  LAYOUT_PICTURE=$(PNR_DIR)/10_final.png $(OPENROAD) -no_init -threads 1 -gui flow/picture.tcl
+	convert $(PNR_DIR)/10_final.png -resize 600x600 -colors 16 $(FINAL_PICTURE)

@@ -4,7 +4,7 @@ set stage_corners {slow fast}
 set stage_modes [list func $::env(SDC) shift $::env(SHIFT_SDC)]
 set clock_tree_built 1
 source flow/lib/setup.tcl
-load_stage $pnr_dir/9_route.odb
+load_stage $pnr_dir/9_eco.odb
 
 # Check antennas on the routed wires
 set antenna_count [check_antennas -report_file $report_dir/10_final_antenna.rpt]
