@@ -856,15 +856,13 @@ module acton_tracker #(
   assign queue_overflow = decide_forward & (queue_count == 5'(QUEUE_DEPTH));
 
   // Read a line only while the transmit data buffer has room for it
-  // The store read is held in a register with a spare behind it, because the
-  // store's ready and its macro enable are only a mux away from it. The pop
-  // looks only at the spare, so a line can leave the queue in every cycle.
-  logic       read_spare_valid;
-  logic [7:0] read_spare_slot;
-  logic [15:0] read_spare_meta;
+  // The pop does not wait for the store to take the previous read, because
+  // the store's ready is only a mux away from its macro enable. A held read
+  // and a pop never meet: the store is written at most every other cycle, and
+  // the buffer room that a pop needs is gone whenever the store holds a read.
   logic       read_head_free;
 
-  assign queue_pop = (queue_count != 5'd0) & n2h_record_read_ready & !read_spare_valid
+  assign queue_pop = (queue_count != 5'd0) & n2h_record_read_ready
                    & ({1'b0, reads_in_flight} < {1'b0, forward_space});
   assign n2h_record_read_valid = queue_pop;
   assign n2h_record_read_slot = queue_slot[queue_head];
@@ -873,30 +871,21 @@ module acton_tracker #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_valid <= 1'b0;
-      read_spare_valid <= 1'b0;
     end else if (read_head_free) begin
-      read_valid <= read_spare_valid | queue_pop;
-      read_spare_valid <= 1'b0;
-    end else if (queue_pop) begin
-      read_spare_valid <= 1'b1;
+      read_valid <= queue_pop;
     end
   end
 
-  // Move the spare or the popped line into the read register
+  // Move the popped line into the read register
   always_ff @(posedge clk) begin
-    if (read_head_free) begin
-      if (read_spare_valid) begin
-        read_slot <= read_spare_slot;
-        read_meta <= read_spare_meta;
-      end else if (queue_pop) begin
-        read_slot <= queue_slot[queue_head];
-        read_meta <= {queue_tag[queue_head], queue_slot[queue_head]};
-      end
-    end else if (queue_pop) begin
-      read_spare_slot <= queue_slot[queue_head];
-      read_spare_meta <= {queue_tag[queue_head], queue_slot[queue_head]};
+    if (read_head_free && queue_pop) begin
+      read_slot <= queue_slot[queue_head];
+      read_meta <= {queue_tag[queue_head], queue_slot[queue_head]};
     end
   end
+
+  // Check that a pop never meets a held read
+  assert property (@(posedge clk) disable iff (!rst_n) !queue_pop || read_head_free);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
