@@ -13,7 +13,7 @@ mkdir -p "$build"
 
 # Build the bench with the design and the macro models
 echo "building the bench in $build"
-if ! verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+if ! verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
     --top-module acton_mce_tb -Mdir "$build/obj" -o acton_mce_tb \
     rtl/*.sv rtl/sim/*.sv tb/*.sv > "$build/build.log" 2>&1; then
   grep -E "%Error" "$build/build.log" | head -20
