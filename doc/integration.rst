@@ -1,0 +1,591 @@
+=====================
+ACTON-MCE integration
+=====================
+
+ACTON-MCE is a flat ASAP7 block of 280 by 280 um with its northeast quarter
+notched out. It takes the coherent link on its west edge, the NIC cluster on
+its south edge and the AHB fabric, clocks, resets and scan on its north edge.
+It holds 14 SRAMs and 22,280 scan flops in 32 chains. The DPU needs two
+instances, one per link. This guide tells you what you need to place, power,
+time and test them at the chip top. The behaviour behind the ports is given in
+*ACTON-MCE specification* and the ports and registers in *ACTON-MCE
+interface*.
+
+Figures are taken from run full-2 (the routed layout) and run signoff-1 (its
+sign-off) unless a table says otherwise. The design is not yet signed off, and
+cells marked "to be filled from the final sign-off run" have no current figure.
+
+
+Hand-off views
+==============
+
+``make views`` writes every view from the final database into
+``build/views/``. ``make view-reports`` adds the IR drop and hold reports,
+excerpted from the two sign-off runs, once those runs have finished.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - File
+     - Contents
+   * - ``acton_mce.gds``
+     - Routed layout with the cells merged. The SRAMs have no layout in the
+       kit and stay empty.
+   * - ``acton_mce.lef``
+     - Abstract: signal pins on their edges, supply pins on M9 under the
+       bumps, obstructions over the L on every layer up to M9
+   * - ``acton_mce_pins.rpt``
+     - Pin count on each edge, read back from the abstract
+   * - ``acton_mce_func_slow.lib``, ``acton_mce_func_fast.lib``
+     - Timing views of the functional mode at SS and FF
+   * - ``acton_mce_shift_slow.lib``, ``acton_mce_shift_fast.lib``
+     - Timing views of scan shift at SS and FF
+   * - ``acton_mce.v``, ``acton_mce.spef``
+     - Routed netlist and its extracted parasitics
+   * - ``acton_mce_func.sdc``, ``acton_mce_shift.sdc``
+     - Constraints of each mode in plain SDC
+   * - ``scan_chains.json``, ``acton_mce_scan.txt``
+     - Scan chains as the flow wrote them, and as text
+   * - ``acton_mce-func_ir.rpt``, ``acton_mce-shift_ir.rpt``
+     - IR drop of each sign-off run, with the power it counted
+   * - ``acton_mce-func_hold.rpt``, ``acton_mce-shift_hold.rpt``
+     - Worst hold paths of each sign-off run at SS and FF
+
+Each timing view was written in a session that held its corner alone, from
+the mode's constraints without their input driver, so that neither the slow
+corner's delays nor the driver's delay enter the fast views. The views leave
+out the path exceptions that name ``-to`` or ``-through`` points, such as
+the bound on ``scan_out`` in func and the bound on ``scan_en`` between shift
+groups, so they are more pessimistic than the block's own constraints there.
+
+The SDC files read without any procedure of the sign-off installation. Each
+port delay names its reference register explicitly, and each file has been
+read alone on the routed netlist at both corners with no error and no
+unconstrained endpoint beyond the unread AHB inputs, the scan inputs held by
+``scan_en`` and the asynchronous ``rst_n``.
+
+
+Outline and notch
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Value
+   * - Bounding box
+     - (0, 0) to (280.0, 280.0) um
+   * - Notch
+     - (140.022, 140.130) to (280.0, 280.0) um, the corner snapped to the
+       rows and sites (routed DEF of run full-2)
+   * - Core margin
+     - 1.08 um
+   * - L-shaped core
+     - 57,896 um²
+
+The notch is reserved for the doorbell block of the NIC cluster. The block
+has no rows, cells, pins or wires in it, and the abstract leaves it free on
+every layer, so you can place cells or a block there and route across it on
+any layer. The nine bump sites of the 50 um grid that fall on the notch are
+yours.
+
+
+Instances and orientation
+=========================
+
+Place one instance for each link. The SRAMs inside have their pins on one
+vertical edge and must stay upright, so the block may stand only in R0 or in
+MY, and the abstract declares ``SYMMETRY Y``. Never turn it by 90 degrees.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 30 55
+
+   * - Orientation
+     - Notch
+     - Link pins, bumps
+   * - R0
+     - Northeast
+     - Link on the west edge, a VDD bump nearest the southwest corner
+   * - MY
+     - Northwest
+     - Link on the east edge, a VSS bump nearest the southwest corner,
+       because the mirror swaps the checkerboard's phase
+
+Data flows from the link edge through the H2N bank to the NIC edge, and back
+from the NIC edge through the N2H bank to the link edge. Give each instance
+its own link, NIC port, AHB subordinate select and scan ports.
+
+
+Pins
+====
+
+Every signal pin sits on the boundary. Pins keep 2 um from each corner and
+stay off the notch's edges. The counts below are those that the abstract
+gives when it is read back (``acton_mce_pins.rpt``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 28 10 10 20
+
+   * - Interface
+     - Edge and span
+     - Layer
+     - Pins
+     - Pitch available
+   * - Link receive (``lnk_rx_*``)
+     - West, y 140 to 280 um
+     - M4
+     - 581
+     - 0.241 um
+   * - Link transmit (``lnk_tx_*``)
+     - West, y 0 to 140 um
+     - M4
+     - 581
+     - 0.241 um
+   * - NIC H2N out (``nic_tx_*``)
+     - South, x 0 to 140 um
+     - M5
+     - 521
+     - 0.269 um
+   * - NIC N2H in (``nic_rx_*``)
+     - South, x 140 to 280 um
+     - M5
+     - 527
+     - 0.266 um
+   * - AHB, clocks, resets and scan
+     - North, x 0 to 138 um
+     - M5
+     - 169
+     - 0.82 um
+   * - East edge, notch edges
+     - none
+     -
+     - 0
+     -
+
+Every output comes straight from a flop, and every input meets a flop
+without logic ahead of it, except ``nic_tx_ready`` and the AHB address-phase
+inputs. Nine AHB inputs (``ahb_hburst``, ``ahb_hprot``, ``ahb_hmastlock`` and
+``ahb_htrans[0]``) are not read by the logic in the routed netlist of run
+full-2.
+
+
+Power
+=====
+
+Bumps
+-----
+
+VDD and VSS bumps share one 50 um grid and alternate along both axes, so each
+rail's bumps stand 100 um apart along a row or column and 71 um apart on the
+diagonal. The grid starts at (15, 15) um, and each pad is 16 um square. Of the
+36 sites of the bounding box, 9 fall on the notch, which leaves 27 bumps: 13
+for VDD and 14 for VSS.
+
+.. list-table:: Bump sites of an R0 instance, centres in um
+   :header-rows: 1
+   :stub-columns: 1
+
+   * - y \\ x
+     - 15
+     - 65
+     - 115
+     - 165
+     - 215
+     - 265
+   * - 265
+     - VSS
+     - VDD
+     - VSS
+     - notch
+     - notch
+     - notch
+   * - 215
+     - VDD
+     - VSS
+     - VDD
+     - notch
+     - notch
+     - notch
+   * - 165
+     - VSS
+     - VDD
+     - VSS
+     - notch
+     - notch
+     - notch
+   * - 115
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+   * - 65
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+   * - 15
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+
+Under every pad two M9 straps of its own rail run, 1.6 um wide and 10 um
+apart, and the abstract gives exactly those pieces as the supply pins, one
+port a bump. The M8 and M9 straps stand in pairs on a 10 um pitch, M7 on
+21.6 um, and M6 and M5 on 5.4 um down to the M1 and M2 rails. Sign-off feeds
+each bump at four points, 4 um apart, on each of its two straps, which gives
+216 feed points.
+
+Routing over the block
+----------------------
+
+Signals use M1 to M7 inside the block, and M8 and M9 carry only its mesh. The
+abstract obstructs M1 to M9 over the whole L, so you must not route over the
+block on any of them. Only the bump layer above M9 stays open, for the
+block's bumps. Reach the signal pins from outside the boundary, on M4 at the
+west edge and on M5 at the south and north edges.
+
+IR drop
+-------
+
+The requirement allows 3% static drop per rail at 1.25 times the power of the
+full-rate two-way stream, and in shift at 1.25 times the power of shifting
+random data through all four groups. Sign-off feeds ideal supplies at the
+bumps and measures the drop from the bump to every cell at the workload's
+own power. Static drop is linear in current, so the share of the 3% that the
+block uses is 1.25 times the measured drop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Figure
+     - func VDD
+     - func VSS
+     - shift VDD
+     - shift VSS
+   * - Measured drop, bump to cell (signoff-1)
+     - 1.80%
+     - 1.50%
+     - 0.44%
+     - 0.44%
+   * - Block's share at 1.25 times the power
+     - 2.25%
+     - 1.875%
+     - 0.55%
+     - 0.55%
+   * - Left of 3% for the levels above the bump
+     - 0.75% (5.25 mV)
+     - 1.125% (7.9 mV)
+     - 2.45%
+     - 2.45%
+   * - Measured drop, final sign-off run
+     - to be filled from the final sign-off run
+     - to be filled from the final sign-off run
+     - to be filled from the final sign-off run
+     - to be filled from the final sign-off run
+
+The worst drop of func lies at (151.3, 111.0) um, in the clock tree of the
+fourth shift group just south of the notch's inside corner. The functional
+power counted was 106.4 mW at TT, of which 56.9 mW in the SRAMs, and the shift power
+21.9 mW, of which 6.2 mW in the SRAMs. The SRAM figures hold the required
+macro power and, on top of it, the SRAMs' own Liberty power (15.75 mW in
+func), so the functional drop is overstated. The levels above the bump
+therefore have at least 0.75% of VDD and 1.125% of VSS.
+
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 22 44
+
+   * - Clock
+     - Period
+     - Uncertainty
+     - Use
+   * - ``clk``
+     - 1.0 ns
+     - 30 ps setup, 8 ps hold
+     - Core, every unit except the AHB fabric side
+   * - ``hclk``
+     - 2.5 ns
+     - 75 ps setup, 8 ps hold
+     - AHB fabric side, asynchronous to ``clk``
+   * - ``shift_clk0`` to ``shift_clk3``
+     - 10 ns
+     - 30 ps setup, 8 ps hold
+     - Scan shift, one a group, rising at 0, 2.5, 5.0 and 7.5 ns
+
+``clk`` and ``hclk`` have no phase relation. Every crossing between them goes
+through a two-stage synchronizer or holds its data until the synchronized
+handshake settles, and the constraints bound each path across by one ``clk``
+period. The four shift clocks must keep their quarter-period offsets, because
+a shift path between two groups takes its setup and hold margins from that
+offset.
+
+Each flop takes its clock through its group's multiplexer, ``clk`` or
+``hclk`` while ``scan_mode`` is 0 and its group's shift clock while it is 1.
+Capture therefore runs on the core clock root with ``scan_mode`` and
+``scan_en`` low, and it is timed in the functional mode.
+
+.. list-table:: Clock arrival at the register and SRAM clock pins, from the port
+   :header-rows: 1
+   :widths: 16 12 18 18 18 18
+
+   * - Clock
+     - Corner
+     - Mean
+     - Latest
+     - Skew
+     - Run
+   * - ``clk``
+     - SS
+     - 323.6 ps
+     - 340.9 ps
+     - 100.8 ps
+     - full-2
+   * - ``clk``
+     - FF
+     - 205.1 ps
+     - 217.8 ps
+     - 75.0 ps
+     - full-2
+   * - ``hclk``
+     - SS
+     - 186.6 ps
+     - 189.0 ps
+     - 3.4 ps
+     - full-2
+   * - ``shift_clk0`` to ``shift_clk3``
+     - SS
+     - 267.8 to 322.9 ps
+     - 279.4 to 344.4 ps
+     - 24.7 to 133.0 ps
+     - full-2
+
+The skew of ``clk`` comes from one SRAM clock pin that the tree reaches early.
+At the port registers alone the skew was 20.0 ps for ``clk`` (limit 50 ps)
+and 111.3 ps for the shift clocks (limit 500 ps) at SS in run signoff-1.
+
+
+Resets
+======
+
+Core reset
+----------
+
+``rst_n`` is asynchronous and may be asserted at any time. It enters through
+a two-stage synchronizer, which takes the core into reset within two ``clk``
+edges and releases it two edges after ``rst_n`` rises. Every register has a
+synchronous reset, so ``clk`` must run during the reset. After the release a
+64-cycle sweep clears every channel table entry.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Ports
+     - During the reset and the sweep
+     - After the sweep
+   * - ``lnk_rx_*`` inputs
+     - Ignored
+     - Read
+   * - Receive credits (``lnk_rx_*_credit``)
+     - Low
+     - Initial credits returned one a cycle on each channel (8 request,
+       8 response, 4 data)
+   * - ``lnk_tx_*`` outputs
+     - No transmit credits held, so no message leaves
+     - A message leaves only once the partner has returned a credit
+   * - ``nic_rx_ready``, ``nic_tx_valid``
+     - Low
+     - Follow the traffic. ``nic_tx_data``, ``nic_tx_channel`` and
+       ``nic_tx_poison`` are undefined while ``nic_tx_valid`` is low.
+   * - AHB, core registers
+     - ERROR response
+     - ERROR until ``STATUS.core_ready`` reads 1, a few ``hclk`` cycles
+       after the sweep
+   * - AHB, fabric registers
+     - Answer normally, because the fabric side keeps running
+     - Answer normally
+
+The engine forgets every line that it owned and every request that it had
+issued. The host must discard the engine's outstanding requests and take back
+its window lines, the link partner must reset its link layer and return
+transmit credits only after it has seen the engine's first receive credit,
+and the NIC cluster must clear its N2H credits. Then you set the windows and
+enable the channels again.
+
+Fabric reset
+------------
+
+``ahb_hresetn`` is synchronous to ``hclk`` and resets only the AHB fabric side
+and the interrupt synchronizer. A transfer in progress is dropped, and a core
+register write that the core side has already seen is still applied. The core
+keeps running, and its channels, traffic, counters and interrupt status are
+unchanged. ``ahb_irq`` is low during the reset and follows the core's status
+again two ``hclk`` edges after it. After the reset a fabric register answers
+at once, and a core register access waits until the acknowledge has been low
+for six ``hclk`` cycles.
+
+
+Scan
+====
+
+The tester changes ``scan_mode`` and ``scan_en`` only while every clock is
+stopped. ``scan_mode`` 1 selects the shift clocks at every group multiplexer,
+and ``scan_en`` 1 shifts. ``scan_en`` is also the test enable of every clock
+gate, and it holds every SRAM's chip enable low. Shift with ``scan_mode`` and
+``scan_en`` high and the four shift clocks running at their offsets, and
+capture with both low on ``clk`` and ``hclk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Value
+   * - Chains
+     - 32, eight a group, chain ``8 * g + n`` from ``scan_in[8 * g + n]`` to
+       ``scan_out[8 * g + n]`` on ``shift_clk{g}``
+   * - Scan flops
+     - 22,280, 5,570 a group (full-2)
+   * - Chain length
+     - 696 to 697 flops (full-2)
+   * - Shift period
+     - 10 ns a group, each group a quarter period after the last
+
+``acton_mce_scan.txt`` describes every chain. A chain line gives the index,
+group, shift clock, ``scan_in`` and ``scan_out`` ports, length and whether
+``scan_out`` shows the complement of the bit that entered. One line a flop
+follows in shift order from ``scan_in``, with the position, the instance and
+an inversion flag. The flag is 1 where the flop's output QN, which is the
+register's value, holds the complement of the bit that entered at ``scan_in``.
+Every ASAP7 scan flop passes its QN to the next, so the flag alternates along
+a chain. Lines that begin with ``#`` are comments.
+
+
+Port budgets
+============
+
+The budgets are counted from the mean clock arrival at the port registers,
+so the block's insertion delay does not take from them. In the view
+constraints that edge is given as a reference register of each clock, and the
+timing views carry the block's own clock tree in their arcs. Your paths to and
+from each port must fit within the external delay below, measured against
+that edge, and must have no negative hold at zero minimum delay.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 18 18 14 30
+
+   * - Ports
+     - Clock
+     - External delay (yours)
+     - Uncertainty
+     - Left for the path inside the block
+   * - ``lnk_*``
+     - ``clk``
+     - 400 ps
+     - 30 ps
+     - 570 ps
+   * - ``nic_*``
+     - ``clk``
+     - 500 ps
+     - 30 ps
+     - 470 ps
+   * - ``ahb_*``
+     - ``hclk``
+     - 1.1 ns
+     - 75 ps
+     - 1.325 ns
+   * - ``scan_*`` in shift
+     - each ``shift_clkN``
+     - 5 ns
+     - 30 ps
+     - 4.97 ns
+   * - ``rst_n``
+     - none
+     - 1 ns bound into its synchronizer
+     -
+     -
+
+The minimum external delay is zero. The worst setup path of the block runs
+from ``nic_tx_ready`` into the NIC output register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Value
+     - Run
+   * - Worst output hold slack, func at FF
+     - +54.5 ps, ``nic_rx_credit_valid``
+     - signoff-1
+   * - Mean clock arrival at the port registers, ``clk`` at SS and FF
+     - to be filled from the final sign-off run
+     -
+
+The block's own hold margin at FF is small (see Sign-off figures), so check
+hold across the boundary with the fast views, or flat with the routed netlist
+and its SPEF.
+
+
+SRAM models
+===========
+
+The four SRAM types (``fakeram_256x128``, ``fakeram_256x64``,
+``fakeram7_256x34`` and ``fakeram7_64x28``) have a typical Liberty view only,
+which serves every corner. The constraints derate their cell delays by 10%
+early and late on top of the 5% on every cell and net. Every path that
+touches an SRAM is therefore an estimate, and so are the figures that rest on
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - What rests on the typical SRAM view
+     - Where it shows
+   * - Read and write paths of both banks, the slot records and the channel
+       tables
+     - Worst setup and hold paths through an SRAM, the arcs of the timing
+       views that pass one, and the SRAM clock pins among the clock arrivals
+   * - SRAM power
+     - Total power and the IR drop, together with the required macro power
+       that sign-off adds
+
+
+Sign-off figures
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Current (signoff-1)
+     - Final sign-off run
+   * - Setup slack at SS, func and shift
+     - +48.5 ps, +646.5 ps
+     - to be filled from the final sign-off run
+   * - Hold slack at FF, func and shift
+     - +9.3 ps, +9.3 ps
+     - to be filled from the final sign-off run
+   * - Verdict
+     - SIGNOFF FAIL, ``ir=shift`` on its pending rows only and ``ir=func``
+       on audits that timed out
+     - to be filled from the final sign-off run
