@@ -804,8 +804,13 @@ Each ``RspIFwdM`` decision enters a 16-entry read-out queue, in the order of
 the decisions. The oldest entry is taken once the record port takes a read and
 the transmit data buffer has room for its line beyond the reads already in
 flight. Its record is read at once and the slot store one cycle later from a
-register. A spare register stands behind that one, so the queue can give up
-an entry in every cycle while the store holds a read back. The line enters the transmit data buffer four edges after the store
+register. The pop does not wait for the store to take that register's read,
+because a held read and a pop never meet: the store is written at most every
+other cycle, so it holds a read back only after reads that leave no buffer
+room for another pop. A proof of the read-out with the slot store and the
+link port shows this (``make proof-readout``), and an assertion in the RTL
+checks it in every run of ``make bench``, which builds the testbench with
+assertions on. The line enters the transmit data buffer four edges after the store
 took the read, and the slot becomes ``FREE`` one edge after that. Only then
 can the release pointer pass the slot and return its NIC credit. The buffer
 keeps the line until a transmit data credit lets it leave on ``lnk_tx_dat``.
@@ -914,9 +919,9 @@ cells with 38 entries, of which an entry takes about 650, and even 16 entries
 would leave about 99,000. The slot tables and slot stores hold about two
 thirds of the logic. So no count comes near 50,000, the workload sets it, and
 the planned size is corrected to about 130,000 placed cells (the synthesized
-count and about 15% for hold buffers, the clock tree and repair). The
-specification's size check allows 1.5 times its planned 100,000 cells in the
-synthesized netlist.
+count and about 15% for hold buffers, the clock tree and repair). The size
+check of the limits allows 1.5 times their 100,000 cells in the synthesized
+netlist.
 
 .. list-table::
    :header-rows: 1
@@ -1129,9 +1134,10 @@ Within a group a shift path sees one clock. A path between two groups
 launches and captures on edges at least 2.5 ns apart, a quarter period, so its
 setup and hold margins are that offset less the skew between the two groups'
 trees and the 8 ps of hold uncertainty at FF. ``scan_en`` reaches every group,
-so in shift it is constrained against each group's own clock. The paths that
-it would time between two different shift clocks are cut, because the tester
-changes it only while the clocks are stopped.
+so in shift it is constrained against each group's own clock. Between two
+different shift clocks its setup is bounded by a whole shift period instead of
+the quarter period between their edges, and its hold is not checked, because
+the tester changes it only while the clocks are stopped.
 
 .. list-table::
    :header-rows: 1
@@ -1399,12 +1405,14 @@ the power that sign-off measures the limit is 3% / 1.25 = 2.4% per rail,
 The functional case adds 4, 2.5, 1.5 and 0.6 mW for each 256x128, 256x64,
 256x34 and 64x28 macro, 41.2 mW for all fourteen, or 59 mA at 0.70 V, about
 4.5 mA a VDD bump before the standard cells. The shift case adds 0.05 mW a
-macro. Sign-off adds these figures to each macro's own Liberty power. At RTL
-freeze each figure becomes the required power less the macro's own Liberty
-power at the workload, read from the power report, so that the total per
-macro equals the requirement. The limits have not been changed at RTL
-freeze, so the power and drop in the table below still count each macro's
-Liberty power on top of its required figure.
+macro. Sign-off adds the limits' figure for each macro to that macro's own
+Liberty power at the workload. In the functional case each figure is therefore
+the required power less the Liberty share that run full-2 measured (2.726,
+1.236, 0.258 and 0.330 mW for the four sizes), so that each macro counts at its
+required 4, 2.5, 1.5 or 0.6 mW, within a few percent that follow its own
+activity. In shift the figure is zero, because each macro's Liberty power
+(about 0.40 mW) already exceeds the 0.05 mW required, so the shift analysis
+counts more SRAM power than specified.
 
 .. list-table::
    :header-rows: 1
