@@ -6,10 +6,11 @@ CHECK_LAYOUT_ENV = DESIGN=$(LAYOUT_DESIGN) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=
 
 .PHONY: checks checks-bad check-vt check-vt-bad check-clock-tree check-clock-tree-bad \
   check-reset-rtl check-reset-rtl-bad check-reset-netlist check-reset-netlist-bad \
-  check-scan-shift check-scan-shift-bad
+  check-scan-shift check-scan-shift-bad check-sram-power check-sram-power-bad
 
 checks: check-vt check-clock-tree check-reset-rtl check-reset-netlist check-scan-shift check-floorplan-final
-checks-bad: check-vt-bad check-clock-tree-bad check-reset-rtl-bad check-reset-netlist-bad check-scan-shift-bad
+checks-bad: check-vt-bad check-clock-tree-bad check-reset-rtl-bad check-reset-netlist-bad check-scan-shift-bad \
+  check-sram-power-bad
 
 # Run a check that must fail on a bad case, and for the stated reason
 # $(1) case, $(2) command, $(3) log name, $(4) text the failure must print
@@ -99,3 +100,13 @@ check-scan-shift: $(PNR_DIR)/10_final.odb
 # The runner exits 0 only when the bench rejects the changed description
 check-scan-shift-bad: $(PNR_DIR)/10_final.odb
 	set -o pipefail; $(SCAN_SHIFT) --case tests/cases/scan_shift_swapped.json 2>&1 | tail -3
+
+# SRAM power that a functional sign-off run counts for IR drop
+SRAM_POWER_RUN ?= $(BUILD)/signoff/acton_mce-func
+SRAM_POWER_CHECK = $(PYTHON) checks/sram_power.py
+
+check-sram-power:
+	$(SRAM_POWER_CHECK) $(SRAM_POWER_RUN) signoff/acton_mce-func.limits.toml
+
+check-sram-power-bad:
+	$(call expect_failure,tests/cases/sram_power_bad,$(SRAM_POWER_CHECK) tests/cases/sram_power_bad signoff/acton_mce-func.limits.toml,sram_power_bad,13 of 14 SRAMs)
