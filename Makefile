@@ -24,7 +24,8 @@ help:
 	@echo "make views       hand-off views: GDS, LEF, Liberty by corner, netlist, SPEF, SDC"
 	@echo "make checks      Vt mix, clock tree and four-state reset checks"
 	@echo "make checks-bad  the same checks on their bad cases, which must fail"
-	@echo "make signoff     every stage to GDS, the sign-off command and the project's checks"
+	@echo "make signoff     every stage to GDS, the project's checks and both sign-off runs"
+	@echo "make proof-readout  proof of the N2H read-out's pop rule"
 
 # Content stamp of a stage's inputs
 # A stage reruns when the content of its inputs changes, not their dates.
@@ -44,6 +45,9 @@ include flow/views.mk
 
 # Project checks beyond sign-off
 include checks/checks.mk
+
+# Formal proofs
+include tests/formal/formal.mk
 
 # Protocol models, outside CI
 model:
@@ -90,7 +94,22 @@ check-placed-bad: $(PNR_DIR)/6_place.odb
 	else \
 	  tail -20 $(BUILD)/check_placed/bad.log; echo "FAIL: the bad constraints failed without the expected report"; exit 1; fi
 
-# Every stage, the full sign-off in both cases and the project's checks
-signoff: gds $(PNR_DIR)/power_sources.toml views checks checks-bad check-floorplan check-floorplan-bad
-	signoff run $(SIGNOFF_CONFIG) -D ir=func -j $(THREADS) --out $(BUILD)/signoff/acton_mce-func
-	signoff run $(SIGNOFF_CONFIG) -D ir=shift -j $(THREADS) --out $(BUILD)/signoff/acton_mce-shift
+# Every stage, the project's checks and their bad cases, and the sign-off
+# runs of both IR-drop variants, which write their figures to the record
+# A run's own process holds about 18 GB from its first minutes to its end,
+# and its tools add up to 13 GB until its routing group has passed (30.5 GB
+# at most, 1,250 s into a run on 7 cores). After that only the timing audits
+# run, a few GB, for about two more hours. The second run therefore starts
+# once the first has passed its routing group, with swap for the overlap of
+# about 24 GB and 36 GB, and finishes about 45 minutes after the first would
+# have alone.
+SIGNOFF_FIRST_JOBS ?= 12
+SIGNOFF_SECOND_JOBS ?= 12
+SIGNOFF_SECOND_AFTER ?= routing
+SIGNOFF_MEMORY_GB ?= 72
+
+signoff: gds $(PNR_DIR)/power_sources.toml checks checks-bad check-floorplan check-floorplan-bad proof-readout
+	SIGNOFF_FIRST=func SIGNOFF_SECOND=shift SIGNOFF_RECORD=1 \
+	  SIGNOFF_FIRST_JOBS=$(SIGNOFF_FIRST_JOBS) SIGNOFF_SECOND_JOBS=$(SIGNOFF_SECOND_JOBS) \
+	  SIGNOFF_SECOND_AFTER=$(SIGNOFF_SECOND_AFTER) SIGNOFF_MEMORY_GB=$(SIGNOFF_MEMORY_GB) flow/signoff_runs.sh $(SIGNOFF_CONFIG) $(BUILD)/signoff
+	$(MAKE) check-sram-power
