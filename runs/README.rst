@@ -48,3 +48,18 @@ few report lines. The sign-off command keeps its own figures in
        timing audit needs about two and a half hours, so the configuration
        takes ``patience = 4``
      - `signoff-1.rst <signoff-1.rst>`_
+   * - full-3
+     - 5459767, 9fd9d83
+     - The SRAM clock gate hung beside a group root came from leaves listed
+       after other gates were hung; with the fix ``clk`` skew at SS fell
+       from 100.8 to 41.4 ps on the full-2 netlist. The ECO stage found
+       nothing to repair
+     - `full-3.rst <full-3.rst>`_
+   * - full-4
+     - 9b45ac0
+     - Routed layout of the RTL without the read-out's spare register,
+       with no overflow or router violation, func setup +40.4 ps at SS and
+       hold +9.7 ps at FF in the flow; a trial with raised targets showed the
+       ECO stage repairing 478 endpoints
+     - `full-4.rst <full-4.rst>`_
+
