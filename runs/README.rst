@@ -62,4 +62,10 @@ few report lines. The sign-off command keeps its own figures in
        hold +9.7 ps at FF in the flow; a trial with raised targets showed the
        ECO stage repairing 478 endpoints
      - `full-4.rst <full-4.rst>`_
-
+   * - signoff-2
+     - 22a3048
+     - ``make signoff`` from a clean checkout in 4 hours 38 minutes:
+       SIGNOFF PASS for ``ir=func``; ``ir=shift`` failed only in power and IR
+       drop, because the sign-off command refuses the limits' zero SRAM
+       power in shift
+     - `signoff-2.rst <signoff-2.rst>`_
