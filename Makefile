@@ -11,7 +11,7 @@ RTL_SIM := $(sort $(wildcard rtl/sim/*.sv))
 BENCH := $(sort $(wildcard tb/*.sv))
 SIGNOFF_CONFIG := signoff/acton_mce.toml
 
-.PHONY: help model bench cases synth equiv ci ci-function ci-flow ci-early check-placed check-placed-bad signoff FORCE
+.PHONY: help model bench cases synth equiv ci ci-function ci-flow ci-early check-placed check-placed-bad signoff release FORCE
 FORCE:
 
 help:
@@ -25,6 +25,7 @@ help:
 	@echo "make checks      Vt mix, clock tree and four-state reset checks"
 	@echo "make checks-bad  the same checks on their bad cases, which must fail"
 	@echo "make signoff     every stage to GDS, the project's checks and both sign-off runs"
+	@echo "make release     both sign-off runs with the release bars, after make signoff"
 	@echo "make proof-readout  proof of the N2H read-out's pop rule"
 
 # Content stamp of a stage's inputs
@@ -96,20 +97,24 @@ check-placed-bad: $(PNR_DIR)/6_place.odb
 
 # Every stage, the project's checks and their bad cases, and the sign-off
 # runs of both IR-drop variants, which write their figures to the record
-# A run's own process holds about 18 GB from its first minutes to its end,
-# and its tools add up to 13 GB until its routing group has passed (30.5 GB
-# at most, 1,250 s into a run on 7 cores). After that only the timing audits
-# run, a few GB, for about two more hours. The second run therefore starts
-# once the first has passed its routing group, with swap for the overlap of
-# about 24 GB and 36 GB, and finishes about 45 minutes after the first would
-# have alone.
+# In run signoff-2 (12 cores each) a run peaked at 36.1 GB 632 s in, of which
+# its own process held 22.4 GB to its end. Its heavy groups (mutants, rtl,
+# gatesim, drc) had passed by 1,270 s, and after the ir group (2,160 s) only
+# the timing audits ran, up to 9.3 GB, for another 1.8 hours. The second run
+# therefore starts once the first has passed its drc group, and swap takes
+# the first run's idle process while the two overlap (about 36 GB and 33 GB).
 SIGNOFF_FIRST_JOBS ?= 12
 SIGNOFF_SECOND_JOBS ?= 12
-SIGNOFF_SECOND_AFTER ?= routing
+SIGNOFF_SECOND_AFTER ?= drc
 SIGNOFF_MEMORY_GB ?= 72
+SIGNOFF_RUNS = SIGNOFF_FIRST=func SIGNOFF_SECOND=shift \
+  SIGNOFF_FIRST_JOBS=$(SIGNOFF_FIRST_JOBS) SIGNOFF_SECOND_JOBS=$(SIGNOFF_SECOND_JOBS) \
+  SIGNOFF_SECOND_AFTER=$(SIGNOFF_SECOND_AFTER) SIGNOFF_MEMORY_GB=$(SIGNOFF_MEMORY_GB)
 
 signoff: gds $(PNR_DIR)/power_sources.toml checks checks-bad check-floorplan check-floorplan-bad proof-readout
-	SIGNOFF_FIRST=func SIGNOFF_SECOND=shift SIGNOFF_RECORD=1 \
-	  SIGNOFF_FIRST_JOBS=$(SIGNOFF_FIRST_JOBS) SIGNOFF_SECOND_JOBS=$(SIGNOFF_SECOND_JOBS) \
-	  SIGNOFF_SECOND_AFTER=$(SIGNOFF_SECOND_AFTER) SIGNOFF_MEMORY_GB=$(SIGNOFF_MEMORY_GB) flow/signoff_runs.sh $(SIGNOFF_CONFIG) $(BUILD)/signoff
+	$(SIGNOFF_RUNS) SIGNOFF_RECORD=1 flow/signoff_runs.sh $(SIGNOFF_CONFIG) $(BUILD)/signoff
 	$(MAKE) check-sram-power
+
+# Release bars on the final database, after make signoff
+release: gds $(PNR_DIR)/power_sources.toml
+	$(SIGNOFF_RUNS) SIGNOFF_RELEASE=1 flow/signoff_runs.sh $(SIGNOFF_CONFIG) $(BUILD)/release

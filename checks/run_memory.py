@@ -4,15 +4,19 @@
 Usage: run_memory.py OUT_DIR PID [INTERVAL_S]
 
 Every INTERVAL_S seconds (default 10) the resident memory of process PID and
-of every process below it is read from /proc. A tool is counted to the tool
+of every process below it is read from /proc, with the part of it that is
+swapped out. A tool is counted to the tool
 folder under OUT_DIR (a group's, or one that several groups share) that
 appears in its working folder or command line; the run's own process and
 anything else count as "main". Each sample is one
 line of OUT_DIR/../NAME.memory.csv (NAME being OUT_DIR's own name), because
 the run empties OUT_DIR as it starts. When PID ends, the peak of the whole
 run, of "main" and of each group is written to NAME.memory.txt beside it,
-with the time of each peak from the start. The script exits 1 if PID was
-never seen, so that a watch that measured nothing does not pass for one.
+with the time of each peak from the start, and so are the peak of the run's
+swapped-out memory ("swapped") and of the machine's swap in use
+("machine_swap"), since resident memory alone hides a run that pages. The
+script exits 1 if PID was never seen, so that a watch that measured nothing
+does not pass for one.
 """
 
 import os
@@ -21,7 +25,7 @@ import time
 
 
 def children_map():
-    """Return {pid: [child pids]} and {pid: (rss_kb, args, cwd)} for every process."""
+    """Return {pid: [child pids]} and {pid: (rss_kb, swap_kb, args, cwd)} for every process."""
     kids = {}
     info = {}
     for entry in os.listdir("/proc"):
@@ -33,10 +37,13 @@ def children_map():
                 stat = stream.read()
             ppid = int(stat[stat.rindex(")") + 2:].split()[1])
             rss = 0
+            swap = 0
             with open(f"/proc/{pid}/status") as stream:
                 for line in stream:
                     if line.startswith("VmRSS:"):
                         rss = int(line.split()[1])
+                    elif line.startswith("VmSwap:"):
+                        swap = int(line.split()[1])
             with open(f"/proc/{pid}/cmdline", "rb") as stream:
                 args = stream.read().replace(b"\0", b" ").decode(errors="replace")
             try:
@@ -46,7 +53,7 @@ def children_map():
         except (OSError, ValueError, IndexError):
             continue
         kids.setdefault(ppid, []).append(pid)
-        info[pid] = (rss, args, cwd)
+        info[pid] = (rss, swap, args, cwd)
     return kids, info
 
 
@@ -73,6 +80,16 @@ def group_of(args, cwd, out_dirs):
     return "main"
 
 
+def machine_swap_kb():
+    """Return the swap in use on the machine, in kB."""
+    fields = {}
+    with open("/proc/meminfo") as stream:
+        for line in stream:
+            name, value = line.split(":", 1)
+            fields[name] = int(value.split()[0])
+    return fields["SwapTotal"] - fields["SwapFree"]
+
+
 def main():
     if len(sys.argv) not in (3, 4):
         sys.exit(__doc__)
@@ -92,20 +109,24 @@ def main():
                 break
             seen = True
             groups = {}
+            swapped = 0
             for pid in tree(root, kids):
                 if pid not in info:
                     continue
-                rss, args, cwd = info[pid]
+                rss, swap, args, cwd = info[pid]
                 name = group_of(args, cwd, out_dirs) if pid != root else "main"
                 groups[name] = groups.get(name, 0) + rss
+                swapped += swap
             now = time.time() - start
             total = sum(groups.values())
             groups["total"] = total
-            for name, rss in groups.items():
+            swap_peaks = {"swapped": swapped, "machine_swap": machine_swap_kb()}
+            for name, rss in list(groups.items()) + list(swap_peaks.items()):
                 if rss > peaks.get(name, (0, 0))[0]:
                     peaks[name] = (rss, now)
             samples.write("%.0f,%.0f,%s\n" % (now, total / 1024, " ".join(
-                "%s=%.0f" % (name, rss / 1024) for name, rss in sorted(groups.items()) if name != "total")))
+                "%s=%.0f" % (name, rss / 1024) for name, rss in sorted(groups.items()) + sorted(swap_peaks.items())
+                if name != "total")))
             samples.flush()
             time.sleep(interval)
     if not seen:
@@ -113,10 +134,11 @@ def main():
     with open(base + ".memory.txt", "w") as summary:
         summary.write(f"# Peak resident memory of {out_dir}, sampled every {interval:.0f} s by checks/run_memory.py\n")
         summary.write("%-14s %9s %9s\n" % ("part", "peak_mb", "at_s"))
-        order = ["total", "main"] + sorted(name for name in peaks if name not in ("total", "main"))
+        fixed = ("total", "main", "swapped", "machine_swap")
+        order = ["total", "main"] + sorted(name for name in peaks if name not in fixed) + ["swapped", "machine_swap"]
         for name in order:
-            if name in peaks:
-                rss, when = peaks[name]
+            if name in peaks or name in fixed:
+                rss, when = peaks.get(name, (0, 0))
                 summary.write("%-14s %9.0f %9.0f\n" % (name, rss / 1024, when))
         summary.write("%-14s %9s %9.0f\n" % ("run_time", "", time.time() - start))
 

@@ -9,6 +9,7 @@
 #                          the first has printed that group's verdict, or at
 #                          once when empty, or after the first run when "end"
 #   SIGNOFF_RECORD         1 to write each run's figures with --record
+#   SIGNOFF_RELEASE        1 to apply the release bars with --release
 #   SIGNOFF_MEMORY_GB      memory and swap that the two runs need together;
 #                          when the machine has less, a swap file of the
 #                          difference is added under OUT_DIR for the runs, or,
@@ -24,9 +25,12 @@ second=${SIGNOFF_SECOND:-shift}
 first_jobs=${SIGNOFF_FIRST_JOBS:-8}
 second_jobs=${SIGNOFF_SECOND_JOBS:-8}
 second_after=${SIGNOFF_SECOND_AFTER:-end}
-record=()
+options=()
 if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
-  record=(--record)
+  options=(--record)
+fi
+if [ "${SIGNOFF_RELEASE:-0}" = 1 ]; then
+  options+=(--release)
 fi
 mkdir -p "$out"
 
@@ -56,7 +60,7 @@ start_run() {
   local variant=$1 jobs=$2
   local run_out=$out/acton_mce-$variant
   echo "$(date -u +%H:%M:%S) starting ir=$variant on $jobs cores, logs in $run_out"
-  signoff run "$config" -D ir="$variant" "${record[@]}" -j "$jobs" --out "$run_out" > "$run_out.log" 2>&1 &
+  signoff run "$config" -D ir="$variant" "${options[@]}" -j "$jobs" --out "$run_out" > "$run_out.log" 2>&1 &
   run_pid=$!
   python3 checks/run_memory.py "$run_out" "$run_pid" 10 > "$run_out.watch.log" 2>&1 &
   watch_pid=$!
