@@ -69,3 +69,9 @@ few report lines. The sign-off command keeps its own figures in
        drop, because the sign-off command refuses the limits' zero SRAM
        power in shift
      - `signoff-2.rst <signoff-2.rst>`_
+   * - shift-power-1
+     - 2b55888
+     - The shift power and IR-drop groups run again on the signoff-2
+       layout: the command still refuses the zero SRAM power in shift.
+       Its power step summed 21.43 mW before it stopped
+     - `shift-power-1.rst <shift-power-1.rst>`_
