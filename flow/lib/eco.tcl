@@ -64,9 +64,12 @@ dict for {key count} $before {
 if {$failing == 0} {
   eco_report $before ""
   puts "ECO: nothing fails, 9_route is kept unchanged as 9_eco"
-  file copy -force $pnr_dir/9_route.odb $pnr_dir/9_eco.odb
-  file copy -force $pnr_dir/9_route.def $pnr_dir/9_eco.def
-  file copy -force $pnr_dir/9_route.spef $pnr_dir/9_eco.spef
+  # Date the copies now, because a copy keeps its source's date and make would
+  # then find the stage older than its stamp and run it again on every call.
+  foreach suffix {odb def spef} {
+    file copy -force $pnr_dir/9_route.$suffix $pnr_dir/9_eco.$suffix
+    file mtime $pnr_dir/9_eco.$suffix [clock seconds]
+  }
   exit
 }
 
