@@ -86,6 +86,7 @@
       "+test=races",
       "+test=rings",
       "+test=overrun",
+      "+test=held_delivery",
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=ecc",

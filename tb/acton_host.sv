@@ -115,6 +115,8 @@ module acton_host
   int request_mark;
   logic [7:0] completion_tag [logic [33:0]];
   logic completion_retried [logic [33:0]];
+  logic [7:0] earlier_tag [logic [33:0]];
+  logic earlier_retried [logic [33:0]];
   logic retried_since [logic [33:0]];
   int publications;
   int publication_number [logic [33:0]];
@@ -689,8 +691,12 @@ module acton_host
     end
   endtask
 
-  // Remember which request completed a line, for the slot record
+  // Remember which requests completed a line, the last two, for the slot record
   function automatic void note_completion(input logic [33:0] line, input logic [7:0] tag);
+    if (completion_tag.exists(line)) begin
+      earlier_tag[line] = completion_tag[line];
+      earlier_retried[line] = completion_retried[line];
+    end
     completion_tag[line] = tag;
     completion_retried[line] = retried_since.exists(line) && retried_since[line];
     retried_since[line] = 0;

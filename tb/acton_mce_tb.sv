@@ -58,6 +58,7 @@ module acton_mce_tb;
   localparam logic [7:0] OP_CHECK_RECORD = 8'h57;
   localparam logic [7:0] OP_MARK = 8'h58;
   localparam logic [7:0] OP_CHECK_RUN = 8'h59;
+  localparam logic [7:0] OP_CHECK_HELD = 8'h5A;
 
   // Clocks and resets
   real period_ns;
@@ -347,6 +348,78 @@ module acton_mce_tb;
     $finish;
   end
 
+  // Watch H2N store reads that wait behind the write queue
+  // A delivery commits at its record read, so a write of its own slot before
+  // the store takes the read hands the NIC a line newer than the record.
+  int unsigned held_cycles;
+  int unsigned held_longest;
+  int unsigned held_run;
+  int unsigned held_rewrites;
+  logic [15:0] held_states;
+
+  function automatic string h2n_state_name(input logic [3:0] state);
+    case (state)
+      4'd0: return "IDLE";
+      4'd1: return "ARM_NEED";
+      4'd2: return "ARMING";
+      4'd3: return "ARMED";
+      4'd4: return "FILL_NEED";
+      4'd5: return "FILLING";
+      4'd6: return "EVICT_NEED";
+      4'd7: return "EVICTING";
+      4'd8: return "FULL";
+      4'd9: return "FULL_P";
+      4'd10: return "OVER";
+      4'd11: return "OVER_P";
+      default: return $sformatf("code %0d", state);
+    endcase
+  endfunction
+
+  always @(posedge clk) begin
+    if (rst_n && dut.u_store_h2n.rd_valid) begin
+      logic [7:0] slot;
+      slot = dut.u_store_h2n.rd_slot;
+      if (!dut.u_store_h2n.rd_ready) begin
+        held_cycles++;
+        held_run++;
+        if (held_run > held_longest) begin
+          held_longest = held_run;
+        end
+        held_states[dut.u_slots_h2n.state[slot]] = 1'b1;
+      end else begin
+        held_run = 0;
+      end
+      if (dut.u_store_h2n.wr_valid && dut.u_store_h2n.wr_slot == slot) begin
+        held_rewrites++;
+        note($sformatf("H2N slot %0d written while its delivery read waits, %0d cycles so far, slot %s", slot,
+                       held_run, h2n_state_name(dut.u_slots_h2n.state[slot])));
+      end
+    end else begin
+      held_run = 0;
+    end
+  end
+
+  // Report the held reads and fail below the expected count of rewrites
+  task automatic check_held(input int unsigned rewrites);
+    string seen;
+    seen = "";
+    for (int state = 0; state < 16; state++) begin
+      if (held_states[state]) begin
+        seen = {seen, " ", h2n_state_name(4'(state))};
+      end
+    end
+    note($sformatf("H2N store reads held %0d cycles, longest wait %0d, slot states while held:%s", held_cycles,
+                   held_longest, seen));
+    note($sformatf("H2N slots written while their delivery read waited: %0d", held_rewrites));
+    if (held_cycles == 0) begin
+      fail("no H2N store read was held behind the write queue");
+    end
+    if (held_rewrites < rewrites) begin
+      fail($sformatf("%0d H2N slots written while their delivery read waited, expected at least %0d",
+                     held_rewrites, rewrites));
+    end
+  endtask
+
   function automatic string step_text(input command_t command);
     string text;
     logic [111:0] bits;
@@ -585,6 +658,8 @@ module acton_mce_tb;
     int direction;
     int sequence_expected;
     int completion;
+    logic [7:0] tag;
+    logic retried;
     direction = command.a[0];
     line = slot_line(direction, command.b[7:0]);
     read_register(direction == H2N ? 12'h060 : 12'h064, low);
@@ -595,6 +670,19 @@ module acton_mce_tb;
       return;
     end
 
+    // Compare with the grant before the last one when the slot has been refilled since its delivery
+    if (command.d[8]) begin
+      if (!host.earlier_tag.exists(line)) begin
+        fail($sformatf("slot %0d has no earlier grant", command.b[7:0]));
+        return;
+      end
+      tag = host.earlier_tag[line];
+      retried = host.earlier_retried[line];
+    end else begin
+      tag = host.completion_tag[line];
+      retried = host.completion_retried[line];
+    end
+
     // Number N2H records in the order of their GOs where Retry reorders them
     completion = int'(command.e[15:0]);
     if (command.e[31]) begin
@@ -602,13 +690,18 @@ module acton_mce_tb;
     end
 
     // Completions count from one, and sequences from zero after the core reset
+    // A hand-off that completes inside a burst of other beats takes a sequence
+    // number that only the timing decides, so such a check leaves it out.
     sequence_expected = (completion - 1) & 16'hFFFF;
-    if (int'(record[15:0]) != sequence_expected || record[23:16] != host.completion_tag[line]
+    if (command.e[30]) begin
+      sequence_expected = int'(record[15:0]);
+    end
+    if (int'(record[15:0]) != sequence_expected || record[23:16] != tag
         || record[29:24] != command.c[5:0] || record[30] != 1'b0
-        || record[31] != host.completion_retried[line] || record[33:32] != command.d[1:0]) begin
+        || record[31] != retried || record[33:32] != command.d[1:0]) begin
       fail($sformatf("%s record %09h, expected sequence %0d tag %0d channel %0d retried %0d overrun %0d poison %0d",
-                     direction == H2N ? "H2N" : "N2H", record, sequence_expected, host.completion_tag[line],
-                     command.c[5:0], host.completion_retried[line], command.d[0], command.d[1]));
+                     direction == H2N ? "H2N" : "N2H", record, sequence_expected, tag,
+                     command.c[5:0], retried, command.d[0], command.d[1]));
     end
   endtask
 
@@ -914,6 +1007,9 @@ module acton_mce_tb;
       OP_CHECK_RECORD: begin
         check_record(command);
       end
+      OP_CHECK_HELD: begin
+        check_held(command.c);
+      end
       default: begin
         fail($sformatf("unknown command %02h", command.op));
       end
@@ -937,6 +1033,11 @@ module acton_mce_tb;
     measure_stop_ns = 0.0;
     errors = 0;
     cycle = 0;
+    held_cycles = 0;
+    held_longest = 0;
+    held_run = 0;
+    held_rewrites = 0;
+    held_states = '0;
     run_last = -1;
     window_base[H2N] = '0;
     window_base[N2H] = '0;

@@ -193,7 +193,17 @@ module acton_nic
       fail($sformatf("channel %0d message poison %0d, expected %s", c, nic_tx_poison, expect_text(item)));
     end
     if (nic_tx_data != expected_data(item)) begin
-      fail($sformatf("channel %0d message data wrong, expected %s", c, expect_text(item)));
+      string found;
+      found = "";
+
+      // Name a later message of the channel whose line arrived instead
+      foreach (h2n_expect[c][position]) begin
+        if (nic_tx_data == expected_data(h2n_expect[c][position])) begin
+          found = $sformatf(", got the line of message %0d (stamp %08h)", position, h2n_expect[c][position].stamp);
+        end
+      end
+      fail($sformatf("channel %0d message %0d data wrong, expected %s%s", c, h2n_delivered[c] - 1,
+                     expect_text(item), found));
     end
   endtask
 

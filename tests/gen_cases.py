@@ -21,6 +21,7 @@ OPS = {
     "CHECK_OWNED": 0x48, "LINK_POKE": 0x49, "RAW": 0x4A, "FORGET": 0x4B, "HOST_ANSWER": 0x4C, "NIC_READY": 0x50,
     "MEASURE": 0x51, "FIGURES": 0x52, "LATENCY": 0x53, "CHECK_CREDITS": 0x54,
     "CHECK_RELEASED": 0x55, "SHIFT": 0x56, "CHECK_RECORD": 0x57, "MARK": 0x58, "CHECK_RUN": 0x59,
+    "CHECK_HELD": 0x5A,
 }
 
 ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
@@ -269,12 +270,14 @@ class Script:
         self.completions[direction] += 1
         self.records[direction][slot] = (self.completions[direction], number, int(overrun) | (int(poison) << 1))
 
-    def check_record(self, direction, slot, by_grant=False):
-        sequence, number, flags = self.records[direction][slot]
+    def check_record(self, direction, slot, by_grant=False, record=None, earlier=False, any_sequence=False):
+        sequence, number, flags = record if record is not None else self.records[direction][slot]
         if by_grant:
             # Retry reorders the publications, so the bench numbers them by their GOs
             sequence = 1 << 31
-        self.emit("CHECK_RECORD", a=direction, b=slot, c=number, d=flags, e=sequence,
+        if any_sequence:
+            sequence |= 1 << 30
+        self.emit("CHECK_RECORD", a=direction, b=slot, c=number, d=flags | (int(earlier) << 8), e=sequence,
                   note=f"{'n2h' if direction else 'h2n'} slot {slot}")
 
     def check_stream_record(self, number):
@@ -831,6 +834,90 @@ def overrun(script):
     script.counters()
 
 
+# Delivery reads held behind a full write queue while their slot is written again
+# A delivery commits at its record read, and its store read then waits while
+# hand-off beats on consecutive cycles keep the store's write queue full. The
+# host answers the slot's next RdOwn at once, so the new line reaches the store
+# ahead of the held read. Slot 1 is overrun and taken again by the engine, and
+# slot 9 is written again by a producer after its delivery, which is no overrun.
+def held_burst(script, head, fillers):
+    # Complete the head slot fourth in a burst of held hand-offs
+    script.hold(True)
+    for slot in fillers[:3] + [head] + fillers[3:]:
+        script.store(slot)
+    script.quiet(allow_held=True, deliveries=False)
+    script.emit("HOST_DELAY", c=1)
+    script.release(back_to_back=True)
+
+
+def held_delivery(script):
+    script.step("setup")
+    script.prologue()
+    script.channel(H2N, 0, 0, 4)
+    script.channel(H2N, 1, 64, 32)
+    script.channel(H2N, 2, 8, 4)
+    script.channel(H2N, 3, 128, 32)
+    script.wait_armed([0, 1, 2, 3])
+
+    script.step("overrun")
+    script.store(1)
+    script.quiet(deliveries=False)
+    first = script.records[H2N][1]
+    script.store(1)
+    script.quiet(deliveries=False)
+    script.read(ref.REG_ERR_OVERRUN)
+
+    # Leave slot 64 empty, so that channel 1 delivers nothing until the burst has ended
+    script.step("refill burst")
+    held_burst(script, 0, list(range(65, 89)))
+    script.quiet(deliveries=False)
+    script.emit("HOST_DELAY", c=64)
+
+    # The record of the delivered message still names the first hand-off
+    sequence, number, flags = first
+    script.check_record(H2N, 1, record=(sequence, number, flags | 1), earlier=True)
+    script.emit("CHECK_OWNED", a=H2N, b=0, c=4, d=4)
+
+    # The refill completes inside the burst, so its sequence number is left out
+    script.step("refill turn")
+    for slot in (2, 3, 0):
+        script.store(slot)
+    script.quiet(deliveries=False)
+    script.check_record(H2N, 1, any_sequence=True)
+    script.store(64)
+    script.quiet()
+
+    # Write slot 9 again a few cycles after its delivery, once the slot is armed
+    script.step("rewrite burst")
+    script.store(9)
+    script.quiet(deliveries=False)
+    first = script.records[H2N][9]
+    held_burst(script, 8, list(range(129, 159)))
+
+    # Deliver slots 8 and 9 in the model before the producer writes slot 9
+    script.settle()
+    script.wait(14)
+    script.store(9)
+    script.quiet(deliveries=False)
+    script.emit("HOST_DELAY", c=64)
+    script.check_record(H2N, 9, record=first, earlier=True)
+
+    script.step("rewrite turn")
+    for slot in (10, 11, 8):
+        script.store(slot)
+    script.quiet(deliveries=False)
+    script.check_record(H2N, 9, any_sequence=True)
+    script.store(128)
+    script.quiet()
+
+    script.step("window")
+    script.emit("CHECK_HELD", c=2)
+    script.emit("CHECK_OWNED", a=H2N, b=0, c=4, d=4)
+    script.emit("CHECK_OWNED", a=H2N, b=8, c=4, d=4)
+    script.emit("CHECK_CREDITS")
+    script.counters()
+
+
 # Core reset in mid-traffic
 def core_reset(script, first=True):
     script.step("setup")
@@ -1300,6 +1387,7 @@ SCENARIOS = [
     ("races", races),
     ("rings", rings),
     ("overrun", overrun),
+    ("held_delivery", held_delivery),
     ("core_reset", core_reset),
     ("fabric_reset", fabric_reset),
     ("ecc", ecc),
