@@ -53,6 +53,7 @@ module acton_channels #(
   input  logic [3:0]   complete_state,
   output logic         store_read_valid,
   input  logic         store_read_ready,
+  input  logic         store_queue_full,
   output logic [7:0]   store_read_slot,
   output logic [7:0]   store_read_meta,
   input  logic         store_response_valid,
@@ -787,7 +788,7 @@ module acton_channels #(
     // while the delivery waits and in the cycle that it goes.
     // A line pushed this cycle still counts in flight and not yet in the space
     assign space_free = reads_in_flight < {1'b0, message_space};
-    assign deliver = look_valid & space_free & record_read_ready & !read_waiting
+    assign deliver = look_valid & space_free & record_read_ready & !read_waiting & !store_queue_full
                    & !event_pending & !(look_end & wrap_busy);
     assign deliver_wrap = deliver & look_end;
     assign next_full = look_next_full | (complete_full & (complete_number == look_next));
@@ -796,9 +797,10 @@ module acton_channels #(
     assign record_read_slot = look_slot;
 
     // Read the slot store from a register
-    // The store's ready depends on its write in the same cycle, so the
-    // delivery itself never waits on it; the line cannot be rewritten sooner
-    // than a host round trip after the slot is armed again.
+    // A delivery waits while the store's write queue is full, so that its read
+    // is taken in the next cycle, before the slot's state changes. A read held
+    // behind back-to-back hand-off beats could otherwise return a new line
+    // written to the slot after the delivery.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         read_waiting <= 1'b0;
@@ -817,6 +819,9 @@ module acton_channels #(
     end
 
     assign store_read_valid = read_waiting;
+
+    // Check that a delivery's store read is never held
+    assert property (@(posedge clk) disable iff (!rst_n) !store_read_valid || store_read_ready);
 
     // Present the delivery to the slot table one cycle later
     always_ff @(posedge clk) begin

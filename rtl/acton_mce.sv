@@ -181,6 +181,7 @@ module acton_mce #(
   logic [7:0]   fill_slot;
   logic         store_h2n_read_valid;
   logic         store_h2n_read_ready;
+  logic         store_h2n_queue_full;
   logic [7:0]   store_h2n_read_slot;
   logic [7:0]   store_h2n_read_meta;
   logic         store_h2n_response_valid;
@@ -428,6 +429,7 @@ module acton_mce #(
     .wr_data               (data_line),
     .rd_valid              (store_h2n_read_valid),
     .rd_ready              (store_h2n_read_ready),
+    .write_queue_full      (store_h2n_queue_full),
     .rd_slot               (store_h2n_read_slot),
     .rd_meta               (store_h2n_read_meta),
     .rd_resp_valid         (store_h2n_response_valid),
@@ -453,6 +455,7 @@ module acton_mce #(
     .wr_data               (intake_data),
     .rd_valid              (store_n2h_read_valid),
     .rd_ready              (store_n2h_read_ready),
+    .write_queue_full      (),
     .rd_slot               (store_n2h_read_slot),
     .rd_meta               (store_n2h_read_meta),
     .rd_resp_valid         (store_n2h_response_valid),
@@ -721,6 +724,7 @@ module acton_mce #(
     .complete_state               (h2n_complete_state),
     .store_read_valid             (store_h2n_read_valid),
     .store_read_ready             (store_h2n_read_ready),
+    .store_queue_full             (store_h2n_queue_full),
     .store_read_slot              (store_h2n_read_slot),
     .store_read_meta              (store_h2n_read_meta),
     .store_response_valid         (store_h2n_response_valid),
@@ -795,6 +799,7 @@ module acton_mce #(
     .complete_state               (4'd0),
     .store_read_valid             (),
     .store_read_ready             (1'b0),
+    .store_queue_full             (1'b0),
     .store_read_slot              (),
     .store_read_meta              (),
     .store_response_valid         (1'b0),

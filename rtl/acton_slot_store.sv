@@ -13,6 +13,7 @@ module acton_slot_store #(
 
   input  logic                  rd_valid,
   output logic                  rd_ready,
+  output logic                  write_queue_full,
   input  logic [7:0]            rd_slot,
   input  logic [META_WIDTH-1:0] rd_meta,
 
@@ -135,6 +136,7 @@ module acton_slot_store #(
   // from the read, so the queue never holds more than two writes.
   assign queue_full = &entry_valid;
   assign rd_ready = ~(queue_full & wr_valid);
+  assign write_queue_full = queue_full;
   assign read_go = rd_valid & rd_ready;
   assign write_go = ~read_go & (|entry_valid);
 
