@@ -58,7 +58,7 @@ module acton_mce_tb;
   localparam logic [7:0] OP_CHECK_RECORD = 8'h57;
   localparam logic [7:0] OP_MARK = 8'h58;
   localparam logic [7:0] OP_CHECK_RUN = 8'h59;
-  localparam logic [7:0] OP_CHECK_HELD = 8'h5A;
+  localparam logic [7:0] OP_WATCH_DEFERRED = 8'h5A;
 
   // Clocks and resets
   real period_ns;
@@ -350,7 +350,7 @@ module acton_mce_tb;
 
   // Watch H2N store reads that wait behind the write queue
   // A delivery commits at its record read, so a write of its own slot before
-  // the store takes the read hands the NIC a line newer than the record.
+  // the store takes the read would hand the NIC a line newer than the record.
   int unsigned held_cycles;
   int unsigned held_longest;
   int unsigned held_run;
@@ -376,19 +376,15 @@ module acton_mce_tb;
   endfunction
 
   always @(posedge clk) begin
-    if (rst_n && dut.u_store_h2n.rd_valid) begin
+    if (rst_n && dut.u_store_h2n.rd_valid && !dut.u_store_h2n.rd_ready) begin
       logic [7:0] slot;
       slot = dut.u_store_h2n.rd_slot;
-      if (!dut.u_store_h2n.rd_ready) begin
-        held_cycles++;
-        held_run++;
-        if (held_run > held_longest) begin
-          held_longest = held_run;
-        end
-        held_states[dut.u_slots_h2n.state[slot]] = 1'b1;
-      end else begin
-        held_run = 0;
+      held_cycles++;
+      held_run++;
+      if (held_run > held_longest) begin
+        held_longest = held_run;
       end
+      held_states[dut.u_slots_h2n.state[slot]] = 1'b1;
       if (dut.u_store_h2n.wr_valid && dut.u_store_h2n.wr_slot == slot) begin
         held_rewrites++;
         note($sformatf("H2N slot %0d written while its delivery read waits, %0d cycles so far, slot %s", slot,
@@ -399,24 +395,109 @@ module acton_mce_tb;
     end
   end
 
-  // Report the held reads and fail below the expected count of rewrites
-  task automatic check_held(input int unsigned rewrites);
+  // Watch H2N deliveries that wait for the store's write queue
+  // A cycle counts when everything but the full queue lets the head slot go.
+  // A slot write after a delivery is timed from the record read.
+  logic watching;
+  int unsigned deferred_cycles;
+  int unsigned deferred_longest;
+  int unsigned deferred_run;
+  int unsigned deferred_deliveries;
+  longint unsigned delivered_at [int];
+  int unsigned delivered_after [int];
+  int unsigned rewrite_slot [$];
+  int unsigned rewrite_distance [$];
+  int unsigned rewrite_deferred [$];
+
+  always @(posedge clk) begin
+    if (rst_n && watching) begin
+      logic otherwise_ready;
+      otherwise_ready = dut.u_chan_h2n.g_h2n.look_valid && dut.u_chan_h2n.g_h2n.space_free
+                        && dut.u_chan_h2n.record_read_ready && !dut.u_chan_h2n.g_h2n.read_waiting
+                        && !dut.u_chan_h2n.g_h2n.event_pending
+                        && !(dut.u_chan_h2n.g_h2n.look_end && dut.u_chan_h2n.g_h2n.wrap_busy);
+      if (otherwise_ready && dut.u_chan_h2n.store_queue_full && !dut.u_chan_h2n.g_h2n.deliver) begin
+        deferred_cycles++;
+        deferred_run++;
+        if (deferred_run > deferred_longest) begin
+          deferred_longest = deferred_run;
+        end
+      end
+      if (dut.u_chan_h2n.g_h2n.deliver) begin
+        int slot;
+        slot = dut.u_chan_h2n.g_h2n.look_slot;
+        if (deferred_run > 0) begin
+          deferred_deliveries++;
+        end
+        delivered_at[slot] = cycle;
+        delivered_after[slot] = deferred_run;
+        deferred_run = 0;
+      end
+
+      // Time the next write of a delivered slot
+      if (dut.u_store_h2n.wr_valid && delivered_at.exists(int'(dut.u_store_h2n.wr_slot))) begin
+        int slot;
+        slot = dut.u_store_h2n.wr_slot;
+        rewrite_slot.push_back(slot);
+        rewrite_distance.push_back(int'(cycle - delivered_at[slot]));
+        rewrite_deferred.push_back(delivered_after[slot]);
+        delivered_at.delete(slot);
+        delivered_after.delete(slot);
+      end
+    end
+  end
+
+  // Start counting deferred deliveries and slot writes after delivery
+  function automatic void watch_deferred();
+    watching = 1;
+    deferred_cycles = 0;
+    deferred_longest = 0;
+    deferred_run = 0;
+    deferred_deliveries = 0;
+    delivered_at.delete();
+    delivered_after.delete();
+    rewrite_slot.delete();
+    rewrite_distance.delete();
+    rewrite_deferred.delete();
+  endfunction
+
+  // Stop counting and fail below the counts that the scenario needs
+  task automatic check_deferred(input int unsigned cycles, input int unsigned rewrites, input int unsigned window);
+    int unsigned soon;
     string seen;
+    watching = 0;
+    note($sformatf("H2N deliveries deferred by a full write queue: %0d, for %0d cycles, longest %0d",
+                   deferred_deliveries, deferred_cycles, deferred_longest));
+    soon = 0;
+    foreach (rewrite_slot[i]) begin
+      if (rewrite_distance[i] <= window) begin
+        soon++;
+        note($sformatf("H2N slot %0d written %0d cycles after its delivery, which was deferred %0d cycles",
+                       rewrite_slot[i], rewrite_distance[i], rewrite_deferred[i]));
+      end
+    end
+    note($sformatf("H2N slots written within %0d cycles of their delivery: %0d", window, soon));
+    if (deferred_cycles < cycles) begin
+      fail($sformatf("H2N deliveries deferred %0d cycles by a full write queue, expected at least %0d",
+                     deferred_cycles, cycles));
+    end
+    if (soon < rewrites) begin
+      fail($sformatf("%0d H2N slots written within %0d cycles of their delivery, expected at least %0d", soon,
+                     window, rewrites));
+    end
+
+    // Judge every held read since the start of the test
     seen = "";
     for (int state = 0; state < 16; state++) begin
       if (held_states[state]) begin
         seen = {seen, " ", h2n_state_name(4'(state))};
       end
     end
-    note($sformatf("H2N store reads held %0d cycles, longest wait %0d, slot states while held:%s", held_cycles,
-                   held_longest, seen));
-    note($sformatf("H2N slots written while their delivery read waited: %0d", held_rewrites));
-    if (held_cycles == 0) begin
-      fail("no H2N store read was held behind the write queue");
-    end
-    if (held_rewrites < rewrites) begin
-      fail($sformatf("%0d H2N slots written while their delivery read waited, expected at least %0d",
-                     held_rewrites, rewrites));
+    note($sformatf("H2N store reads held: %0d cycles, longest wait %0d, slots written meanwhile %0d", held_cycles,
+                   held_longest, held_rewrites));
+    if (held_cycles != 0) begin
+      fail($sformatf("H2N store reads held %0d cycles behind the write queue, slot states while held:%s",
+                     held_cycles, seen));
     end
   endtask
 
@@ -690,12 +771,7 @@ module acton_mce_tb;
     end
 
     // Completions count from one, and sequences from zero after the core reset
-    // A hand-off that completes inside a burst of other beats takes a sequence
-    // number that only the timing decides, so such a check leaves it out.
     sequence_expected = (completion - 1) & 16'hFFFF;
-    if (command.e[30]) begin
-      sequence_expected = int'(record[15:0]);
-    end
     if (int'(record[15:0]) != sequence_expected || record[23:16] != tag
         || record[29:24] != command.c[5:0] || record[30] != 1'b0
         || record[31] != retried || record[33:32] != command.d[1:0]) begin
@@ -1007,8 +1083,12 @@ module acton_mce_tb;
       OP_CHECK_RECORD: begin
         check_record(command);
       end
-      OP_CHECK_HELD: begin
-        check_held(command.c);
+      OP_WATCH_DEFERRED: begin
+        if (command.a[0]) begin
+          watch_deferred();
+        end else begin
+          check_deferred(command.c, command.d, command.e);
+        end
       end
       default: begin
         fail($sformatf("unknown command %02h", command.op));
@@ -1038,6 +1118,7 @@ module acton_mce_tb;
     held_run = 0;
     held_rewrites = 0;
     held_states = '0;
+    watching = 0;
     run_last = -1;
     window_base[H2N] = '0;
     window_base[N2H] = '0;

@@ -21,7 +21,7 @@ OPS = {
     "CHECK_OWNED": 0x48, "LINK_POKE": 0x49, "RAW": 0x4A, "FORGET": 0x4B, "HOST_ANSWER": 0x4C, "NIC_READY": 0x50,
     "MEASURE": 0x51, "FIGURES": 0x52, "LATENCY": 0x53, "CHECK_CREDITS": 0x54,
     "CHECK_RELEASED": 0x55, "SHIFT": 0x56, "CHECK_RECORD": 0x57, "MARK": 0x58, "CHECK_RUN": 0x59,
-    "CHECK_HELD": 0x5A,
+    "WATCH_DEFERRED": 0x5A,
 }
 
 ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
@@ -41,6 +41,9 @@ SCRIPT_WORDS = source_constant("SCRIPT_WORDS", "tb", "acton_mce_tb.sv")
 
 # Cycles between requests while the host grants one request credit
 REQUEST_LOOP = 4
+
+# Longest gap from a delivery to the next write of its slot that counts as soon
+REWRITE_WINDOW = 16
 
 H2N_WINDOW = 0x2_1357_9A00
 N2H_WINDOW = 0x1_2468_AC00
@@ -101,7 +104,7 @@ class Script:
         self.emit("WAIT_QUIET", a=int(allow_held) | (int(deliveries) << 1), c=timeout)
         self.settle()
 
-    def settle(self):
+    def settle(self, deliveries=None):
         model = self.model
         if not self.held:
             model.settle_evicts()
@@ -118,16 +121,18 @@ class Script:
                     model.consumer_read(slot)
         if model.nic_ready:
             moved = True
-            while moved:
+            while moved and deliveries != 0:
                 moved = False
                 for number, channel in enumerate(model.channels[H2N]):
-                    if not channel.enable:
+                    if not channel.enable or deliveries == 0:
                         continue
                     slot = channel.base + channel.head
                     if model.state[H2N][slot] in (ref.FULL, ref.OVER):
                         retake = slot in model.pending_retake
                         model.deliver(slot)
                         channel.head = (channel.head + 1) % channel.size
+                        if deliveries is not None:
+                            deliveries -= 1
                         if retake:
                             # The delivered message carries the overrun, and the retake completes later
                             if slot in self.records[H2N]:
@@ -270,13 +275,11 @@ class Script:
         self.completions[direction] += 1
         self.records[direction][slot] = (self.completions[direction], number, int(overrun) | (int(poison) << 1))
 
-    def check_record(self, direction, slot, by_grant=False, record=None, earlier=False, any_sequence=False):
+    def check_record(self, direction, slot, by_grant=False, record=None, earlier=False):
         sequence, number, flags = record if record is not None else self.records[direction][slot]
         if by_grant:
             # Retry reorders the publications, so the bench numbers them by their GOs
             sequence = 1 << 31
-        if any_sequence:
-            sequence |= 1 << 30
         self.emit("CHECK_RECORD", a=direction, b=slot, c=number, d=flags | (int(earlier) << 8), e=sequence,
                   note=f"{'n2h' if direction else 'h2n'} slot {slot}")
 
@@ -834,20 +837,31 @@ def overrun(script):
     script.counters()
 
 
-# Delivery reads held behind a full write queue while their slot is written again
-# A delivery commits at its record read, and its store read then waits while
-# hand-off beats on consecutive cycles keep the store's write queue full. The
-# host answers the slot's next RdOwn at once, so the new line reaches the store
-# ahead of the held read. Slot 1 is overrun and taken again by the engine, and
-# slot 9 is written again by a producer after its delivery, which is no overrun.
-def held_burst(script, head, fillers):
-    # Complete the head slot fourth in a burst of held hand-offs
+# Deliveries deferred by a full write queue while their slot is written again
+# Hand-off beats on consecutive cycles keep the H2N store's write queue full
+# once a delivery's store read has taken the port, and every later delivery
+# waits for the burst to end. The host answers at once, so a slot's next line
+# reaches the store a few cycles after its delivery. Slot 1 is overrun before
+# the burst, and slot 9 is written again by a producer during it, which is an
+# overrun because its delivery is still waiting.
+def deferred_burst(script, head, fillers):
+    # Complete the head slot fourth in a burst of hand-offs
     script.hold(True)
     for slot in fillers[:3] + [head] + fillers[3:]:
         script.store(slot)
     script.quiet(allow_held=True, deliveries=False)
+    script.emit("WATCH_DEFERRED", a=1)
     script.emit("HOST_DELAY", c=1)
     script.release(back_to_back=True)
+
+    # Deliver the head slot only, because its store read fills the write queue
+    script.settle(deliveries=1)
+
+
+def check_window(script, fillers):
+    # Expect the next delivery to wait for at least half the beats after the head
+    cycles = (len(fillers) - 3) // 2
+    script.emit("WATCH_DEFERRED", a=0, c=cycles, d=1, e=REWRITE_WINDOW)
 
 
 def held_delivery(script):
@@ -869,49 +883,53 @@ def held_delivery(script):
 
     # Leave slot 64 empty, so that channel 1 delivers nothing until the burst has ended
     script.step("refill burst")
-    held_burst(script, 0, list(range(65, 89)))
+    fillers = list(range(65, 89))
+    deferred_burst(script, 0, fillers)
     script.quiet(deliveries=False)
     script.emit("HOST_DELAY", c=64)
+    check_window(script, fillers)
 
-    # The record of the delivered message still names the first hand-off
+    # Check the delivered message, which still names the first hand-off
     sequence, number, flags = first
     script.check_record(H2N, 1, record=(sequence, number, flags | 1), earlier=True)
     script.emit("CHECK_OWNED", a=H2N, b=0, c=4, d=4)
 
-    # The refill completes inside the burst, so its sequence number is left out
     script.step("refill turn")
     for slot in (2, 3, 0):
         script.store(slot)
     script.quiet(deliveries=False)
-    script.check_record(H2N, 1, any_sequence=True)
+    script.check_record(H2N, 1)
     script.store(64)
     script.quiet()
 
-    # Write slot 9 again a few cycles after its delivery, once the slot is armed
+    # Write slot 9 again while its delivery waits behind the burst
     script.step("rewrite burst")
     script.store(9)
     script.quiet(deliveries=False)
     first = script.records[H2N][9]
-    held_burst(script, 8, list(range(129, 159)))
-
-    # Deliver slots 8 and 9 in the model before the producer writes slot 9
-    script.settle()
+    fillers = list(range(129, 159))
+    deferred_burst(script, 8, fillers)
     script.wait(14)
     script.store(9)
     script.quiet(deliveries=False)
     script.emit("HOST_DELAY", c=64)
-    script.check_record(H2N, 9, record=first, earlier=True)
+    check_window(script, fillers)
+    sequence, number, flags = first
+    script.check_record(H2N, 9, record=(sequence, number, flags | 1), earlier=True)
+    script.read(ref.REG_ERR_OVERRUN)
 
     script.step("rewrite turn")
     for slot in (10, 11, 8):
         script.store(slot)
     script.quiet(deliveries=False)
-    script.check_record(H2N, 9, any_sequence=True)
+    script.check_record(H2N, 9)
     script.store(128)
     script.quiet()
 
-    script.step("window")
-    script.emit("CHECK_HELD", c=2)
+    script.step("final")
+    for number in (0, 2):
+        script.write(ref.REG_CHAN_SELECT, number)
+        script.read(ref.REG_CHAN_CONFIG)
     script.emit("CHECK_OWNED", a=H2N, b=0, c=4, d=4)
     script.emit("CHECK_OWNED", a=H2N, b=8, c=4, d=4)
     script.emit("CHECK_CREDITS")
