@@ -843,4 +843,11 @@ module acton_mce #(
   assert property (@(posedge clk) disable iff (!core_rst_n) !forward_valid || forward_ready);
   assert property (@(posedge clk) disable iff (!core_rst_n) !message_valid || message_ready);
 
+  // Check that N2H store writes are spaced, so a read-out's store read waits one cycle at most
+  assert property (@(posedge clk) disable iff (!core_rst_n) store_n2h_write_valid |=> !store_n2h_write_valid);
+
+  // Check that no N2H slot is written while its read-out's store read is presented
+  assert property (@(posedge clk) disable iff (!core_rst_n)
+                   !(store_n2h_read_valid && store_n2h_write_valid && store_n2h_write_slot == store_n2h_read_slot));
+
 endmodule
