@@ -712,8 +712,10 @@ tracker compare fills the alignment cycle.
    * - Store read
      - The H2N delivery and the N2H read-out present their slot store read
        from a register, one cycle after the record read.
-     - The delivery commits at the record read. The read-out frees its slot
-       only after the line is in the transmit data buffer.
+     - The delivery commits at the record read and goes only while the
+       store's write queue is not full, so its store read is never held. The
+       read-out frees its slot only after the line is in the transmit data
+       buffer.
    * - NIC offer
      - The NIC port offers a buffered N2H message from registered copies of
        its buffer state.
@@ -765,13 +767,16 @@ H2N delivery
 A channel's ready bit is set when the slot at its ``head`` becomes ``FULL``,
 ``FULL_P``, ``OVER`` or ``OVER_P``. A round-robin pick over the ready bits
 chooses a channel, and the next stage registers its ``head`` slot number. The
-delivery goes ahead once the record port takes a read and the NIC port has
-room for the line beyond the reads already in flight. It reads the slot record
-at once and the slot store one cycle later from a register. The delivery
-commits when the record read is taken: ``head`` advances at the next edge and
-the slot state changes one edge after that, even if the store read then waits
-behind the write queue. This is safe because the slot's line cannot be written
-again sooner than a host round trip after the slot is armed again. At the last
+delivery goes ahead once the record port takes a read, the NIC port has room
+for the line beyond the reads already in flight and the slot store's write
+queue is not full. It reads the slot record at once and the slot store one
+cycle later from a register. The delivery commits when the record read is
+taken: ``head`` advances at the next edge and the slot state changes one edge
+after that. With at most one write queued in the delivery cycle, the store
+takes the read in the next cycle, before the slot state changes, so the read
+returns the delivered line. Without that condition the read could wait for as
+long as hand-off beats arrive on consecutive cycles, and a host that answers
+the slot's next ``RdOwn`` at once would have the new line written first. At the last
 slot of the ring ``head`` is reloaded from the ring base in the channel table.
 The line is captured beside the macro pins, decoded, and leaves on ``nic_tx``
 four edges after the store took the read.
