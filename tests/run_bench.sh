@@ -11,11 +11,14 @@ if [ $# -gt 0 ]; then
 fi
 mkdir -p "$build"
 
+# Tests whose watch windows must be judged
+watched=(held_delivery)
+
 # Build the bench with the design and the macro models
 echo "building the bench in $build"
 if ! verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
     --top-module acton_mce_tb -Mdir "$build/obj" -o acton_mce_tb \
-    rtl/*.sv rtl/sim/*.sv tb/*.sv > "$build/build.log" 2>&1; then
+    rtl/*.sv rtl/sim/*.sv tb/*.sv tests/watch/*.sv > "$build/build.log" 2>&1; then
   grep -E "%Error" "$build/build.log" | head -20
   echo "build failed, see $build/build.log"
   exit 1
@@ -29,6 +32,14 @@ for test in "${tests[@]}"; do
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   verdict=$(grep -E "^BENCH (PASS|FAIL)" "$build/$test.log" | tail -1)
   verdict=${verdict:-BENCH FAIL (no verdict)}
+
+  # Judge the watch bound into the design, which the sign-off bench leaves out
+  if grep -q "^WATCH FAIL" "$build/$test.log"; then
+    verdict="BENCH FAIL (watch)"
+    grep -m 5 "^WATCH FAIL" "$build/$test.log" | sed 's/^/               /'
+  elif [[ " ${watched[*]} " == *" $test "* ]] && ! grep -q "^WATCH PASS" "$build/$test.log"; then
+    verdict="BENCH FAIL (watch gave no verdict)"
+  fi
   printf '%-14s %-12s %6.1f s\n' "$test" "$verdict" "$seconds"
   grep -E "^FIGURE" "$build/$test.log" | sed 's/^/               /'
   if [ "$verdict" != "BENCH PASS" ]; then
