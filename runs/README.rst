@@ -75,3 +75,10 @@ few report lines. The sign-off command keeps its own figures in
        layout: the command still refuses the zero SRAM power in shift.
        Its power step summed 21.43 mW before it stopped
      - `shift-power-1.rst <shift-power-1.rst>`_
+   * - signoff-3
+     - 2815fd3
+     - ``make signoff`` with the H2N delivery fix, stopped after 57 minutes:
+       the testbench reached inside the design, which sign-off forbids, so
+       design, gate-level simulation, mutants, power and IR drop failed;
+       every other finished group passed
+     - `signoff-3.rst <signoff-3.rst>`_
