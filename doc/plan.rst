@@ -1503,112 +1503,31 @@ The message model follows the messages between the host home, one producer,
 one consumer and the engine. Its main run has an H2N ring of two slots, an N2H
 ring of one slot and two tracker entries, so three lines share two entries,
 and it covers arming, hand-off, one overrun, ``Retry``, the held snoop, channel
-disable with ``Evict``, N2H read-out and one core reset. The pipeline model
-follows the snoop, response and channel pipelines cycle by cycle, with the
-tracker, the slot-state registers and the single-port macros, and with only
-the forwarding, the write-queue bypass and the write-queue-full stall stated
-above.
+disable with ``Evict``, N2H read-out and one core reset. It has one link
+request credit, the smallest count at which a forwarding snoop's held credit
+and a new request collide, and a snoop answered ``RspIFwdM`` keeps its credit
+until its line has left.
 
-Each rule that the second review added is a constant of the models. A run
-with the earlier rule must find the counterexample of that review case, which
-shows that the models reach the case and that the rule is what prevents it.
+The pipeline model follows the RTL cycle by cycle, with the register stages
+listed under Register stages: the snoop pipeline and request issue, the
+slot-state registers and record ports, both slot stores with their write
+queues, the H2N delivery with its write-queue condition, the N2H intake,
+read-out and release, and the registers of the NIC and link ports. It holds
+only the stalls, forwarding and bypasses stated above. It also checks the
+store assertions of the RTL: an H2N delivery's store read is never held, N2H
+store writes are spaced, and no N2H slot is written while its read-out's
+store read is presented.
 
-The table gives the result lines of ``make model`` on the models of commit
-9af10cc (Rumur v2025.02.02, two threads). All 14 runs passed, and the longest,
-``pipeline``, took 150 s. A run of an earlier rule stops at its first
-counterexample, so its state count changes from one run to the next.
+Each rule that the reviews added is a constant of the models. A run with the
+earlier rule must find the counterexample of that review case, which shows
+that the models reach the case and that the rule is what prevents it. The
+run ``pipeline-held-delivery-plan`` drops the delivery's write-queue
+condition and ends with the NIC receiving a newer message, the case of
+``test=held_delivery``.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 34 14 22
-
-   * - Run
-     - Size or rule
-     - States
-     - Result
-   * - ``messages``
-     - H2N 2, N2H 1, 2 entries, one reset
-     - 2,131,307
-     - pass
-   * - ``messages-n2h``
-     - N2H 2, no H2N traffic
-     - 11,065
-     - pass
-   * - ``pipeline``
-     - H2N 2, N2H 1, 2 entries, queue 2, safety only
-     - 7,234,431
-     - pass
-   * - ``pipeline-progress``
-     - as ``pipeline``, no overrun or ``Retry``
-     - 351,492
-     - pass
-   * - ``pipeline-n2h``
-     - N2H 2, no overrun or ``Retry``
-     - 157,681
-     - pass
-   * - ``pipeline-burst``
-     - H2N 3, queue 1, no N2H traffic
-     - 172,926
-     - pass
-   * - ``pipeline-case1-plan-entry``
-     - no entry forwarding (D1)
-     - 3,042
-     - snoop lost in a finished entry
-   * - ``pipeline-case1-plan-slot``
-     - no slot forwarding (D1)
-     - 15,777
-     - armed or full line given away
-   * - ``messages-case2-plan``
-     - no need recorded (D2)
-     - 1,366,511
-     - H2N message never delivered
-   * - ``pipeline-case2-plan``
-     - no need recorded (D2)
-     - 577
-     - request state without an entry
-   * - ``messages-case3-plan``
-     - slot freed at the decision (D3)
-     - 504
-     - consumer reads another message
-   * - ``pipeline-case3-plan``
-     - slot freed at the decision (D3)
-     - 26,874
-     - consumer reads another message
-   * - ``pipeline-case4-plan``
-     - no read stall (D4)
-     - 545
-     - NIC receives a message out of order
-   * - ``messages-case5-plan``
-     - requests kept over a reset (D5)
-     - 85
-     - ``GO`` for a free entry
-
-The sizes are the smallest at which requests collide, so the models leave out
-the following, which the testbench covers: a two-entry write queue filled by
-traffic (the burst runs cut the queue to one entry, because six slots would
-pass the time limit), two overruns back to back, the length of the back-off,
-a transmit data buffer of more than one line, link credits other than the
-transmit data credit, the response queue, poison and ECC, channel
-configuration and resets in the pipeline model, a reset with a host
-transaction open, and more than one channel a direction.
-
-The pipeline model was written before the register stages listed under
-Register stages and does not contain them. Its new entries take part in the
-match at once, its delivery and intake update the slot state in the cycle in
-which they are decided, and its store reads are not held in registers. It also
-differs from the RTL in four smaller ways:
-
-* It forwards every update applied at E2 and E3 into the decision, a ``GO``
-  included, where the RTL forwards only the updates that belong ahead of the
-  snoop. The two differ only when the home sends a ``GO`` for a line before
-  the engine has answered an earlier snoop of that line, which the host must
-  not do.
-* It answers a held snoop in the cycle in which its data is written, one edge
-  earlier than the RTL.
-* It frees an N2H slot when the store takes its read, and the RTL frees it
-  one edge after the line has entered the transmit data buffer.
-* It counts an overrun by a read and a write of the channel table, and the RTL
-  scans the table for the ring that holds the slot.
-
-On the RTL these stages and differences are checked only by the testbench, in
-``test=races`` and ``test=rings`` above all.
+*Protocol models* lists every run with its size, states, time and result, and
+what each model leaves out. The sizes are the smallest at which requests
+collide, so the testbench covers what the models leave out, above all more
+than one channel a direction, poison and ECC, two overruns back to back, and
+the read-out with the RTL's two-entry write queue and four-line transmit
+buffer, which ``make proof-readout`` proves.

@@ -7,6 +7,8 @@ const
   SEQUENCES : 2 * H2N_SLOTS;
   OVERRUNS : 1;
   RESETS : 1;
+  REQUEST_CREDITS : 1;
+  READOUT_DEPTH : 1;
   H2N_TRAFFIC : true;
   N2H_TRAFFIC : true;
 
@@ -14,6 +16,7 @@ const
   RECORD_NEED : true;
   FREE_AFTER_READ : true;
   HOST_DROPS_ON_RESET : true;
+  HOLD_FORWARD_CREDIT : true;
 
 type
   hslot : 0..H2N_SLOTS-1;
@@ -25,6 +28,8 @@ type
   generation : 0..1;
   queue_index : 0..2;
   fifo_index : 0..1;
+  readout_index : 0..READOUT_DEPTH-1;
+  credit_count : 0..REQUEST_CREDITS;
 
   hstate : enum {IDLE, ARM_NEED, ARMING, ARMED, FILL_NEED, FILLING, FULL, OVER,
                  EVICT_NEED, EVICTING};
@@ -68,6 +73,12 @@ type
     value : generation;
   end;
 
+  transmit_line : record
+    valid : boolean;
+    slot : nslot;
+    value : generation;
+  end;
+
 var
   -- engine
   h2n_state : array[hslot] of hstate;
@@ -80,8 +91,9 @@ var
   tail : nslot;
   release : nslot;
   in_use : 0..N2H_SLOTS;
-  read_pending : array[nslot] of boolean;
-  transmit_buffer : array[nslot] of n2h_beat;
+  readout : array[readout_index] of nslot;
+  readout_count : 0..READOUT_DEPTH;
+  transmit_buffer : transmit_line;
   tracker : array[entry] of tracker_entry;
   overruns_counted : 0..OVERRUNS;
 
@@ -90,6 +102,8 @@ var
   data_to_engine : array[entry] of data_beat;
   response_to_home : array[line] of snoop_response;
   data_to_home : array[nslot] of n2h_beat;
+  request_credits : credit_count;
+  forward_credits : credit_count;
 
   -- host home
   owner : array[line] of holder;
@@ -216,10 +230,16 @@ begin
   home_queue[l].count := home_queue[l].count - 1;
 end;
 
+-- The credit of a forwarded snoop stays with the engine until the line has left.
 procedure respond(l : line; r : snoop_response);
 begin
   assert response_to_home[l] = NO_RSP "second snoop response in flight";
   response_to_home[l] := r;
+  if r = RSP_FWD & HOLD_FORWARD_CREDIT then
+    forward_credits := forward_credits + 1;
+  else
+    request_credits := request_credits + 1;
+  endif;
 end;
 
 -- snoop decisions
@@ -250,7 +270,9 @@ procedure n2h_snoop_decision(s : nslot);
 begin
   if n2h_state[s] = PUBLISHED then
     respond(n2h_line(s), RSP_FWD);
-    read_pending[s] := true;
+    if readout_count = READOUT_DEPTH then error "read-out queue overflows"; endif;
+    readout[readout_count] := s;
+    readout_count := readout_count + 1;
     if FREE_AFTER_READ then
       n2h_state[s] := READING;
     else
@@ -259,6 +281,16 @@ begin
   else
     respond(n2h_line(s), RSP_I);
   endif;
+end;
+
+function unanswered_snoops() : 0..H2N_SLOTS+N2H_SLOTS;
+var n : 0..H2N_SLOTS+N2H_SLOTS;
+begin
+  n := 0;
+  for l : line do
+    if snooping[l] & response_to_home[l] = NO_RSP then n := n + 1; endif;
+  endfor;
+  return n;
 end;
 
 procedure check_armed();
@@ -448,29 +480,41 @@ begin
 end;
 
 -- N2H snoop data
+rule "engine reads line into transmit buffer"
+  readout_count > 0 & !transmit_buffer.valid
+==>
+var s : nslot;
+begin
+  s := readout[0];
+  for i : readout_index do
+    if i + 1 < readout_count then readout[i] := readout[i + 1]; endif;
+  endfor;
+  readout_count := readout_count - 1;
+  undefine readout[readout_count];
+  transmit_buffer.valid := true;
+  transmit_buffer.slot := s;
+  transmit_buffer.value := n2h_store[s];
+  if FREE_AFTER_READ then
+    n2h_state[s] := FREE;
+    undefine n2h_store[s];
+  endif;
+end;
+
+rule "engine sends snoop data"
+  transmit_buffer.valid & !data_to_home[transmit_buffer.slot].valid
+==>
+begin
+  data_to_home[transmit_buffer.slot].valid := true;
+  data_to_home[transmit_buffer.slot].value := transmit_buffer.value;
+  undefine transmit_buffer;
+  transmit_buffer.valid := false;
+  if HOLD_FORWARD_CREDIT then
+    forward_credits := forward_credits - 1;
+    request_credits := request_credits + 1;
+  endif;
+end;
+
 ruleset s : nslot do
-  rule "engine reads line into transmit buffer"
-    read_pending[s] & !transmit_buffer[s].valid
-  ==>
-  begin
-    transmit_buffer[s].valid := true;
-    transmit_buffer[s].value := n2h_store[s];
-    read_pending[s] := false;
-    if FREE_AFTER_READ then
-      n2h_state[s] := FREE;
-      undefine n2h_store[s];
-    endif;
-  end;
-
-  rule "engine sends snoop data"
-    transmit_buffer[s].valid & !data_to_home[s].valid
-  ==>
-  begin
-    data_to_home[s] := transmit_buffer[s];
-    undefine transmit_buffer[s];
-    transmit_buffer[s].valid := false;
-  end;
-
   rule "release pointer returns credit"
     in_use > 0 & release = s & n2h_state[s] = FREE
   ==>
@@ -485,11 +529,13 @@ end;
 ruleset l : line do
   rule "home serves agent"
     !snooping[l] & home_queue[l].count > 0 & home_queue[l].item[0].who = BY_AGENT
+    & (owner[l] != ENGINE | request_credits > 0)
   ==>
   begin
     if owner[l] = ENGINE then
       send_to_engine(l, SNOOP, 0);
       snooping[l] := true;
+      request_credits := request_credits - 1;
     elsif is_h2n(l) then
       owner[l] := AGENT;
       content[l] := producer_value[l];
@@ -663,12 +709,13 @@ begin
   for s : nslot do
     n2h_state[s] := FREE;
     undefine n2h_store[s];
-    read_pending[s] := false;
-    undefine transmit_buffer[s];
-    transmit_buffer[s].valid := false;
     undefine written[s];
     undefine published[s];
   endfor;
+  undefine readout;
+  readout_count := 0;
+  undefine transmit_buffer;
+  transmit_buffer.valid := false;
   for e : entry do undefine tracker[e]; tracker[e].valid := false; endfor;
   head := 0;
   tail := 0;
@@ -687,6 +734,8 @@ begin
   endfor;
   for s : nslot do undefine data_to_home[s]; data_to_home[s].valid := false; endfor;
   for e : entry do undefine data_to_engine[e]; data_to_engine[e].valid := false; endfor;
+  request_credits := REQUEST_CREDITS;
+  forward_credits := 0;
 
   -- drop the engine's requests at the home
   if HOST_DROPS_ON_RESET then
@@ -716,10 +765,7 @@ begin
   for s : hslot do h2n_state[s] := IDLE; producer_pending[s] := false; endfor;
   for s : nslot do
     n2h_state[s] := FREE;
-    read_pending[s] := false;
     consumer_pending[s] := false;
-    undefine transmit_buffer[s];
-    transmit_buffer[s].valid := false;
     undefine data_to_home[s];
     data_to_home[s].valid := false;
     nic_generation[s] := 0;
@@ -739,6 +785,12 @@ begin
     home_queue[l].count := 0;
     snooping[l] := false;
   endfor;
+  undefine readout;
+  readout_count := 0;
+  undefine transmit_buffer;
+  transmit_buffer.valid := false;
+  request_credits := REQUEST_CREDITS;
+  forward_credits := 0;
   head := 0;
   enabled := false;
   armed := false;
@@ -767,6 +819,16 @@ invariant "engine owns every published N2H line"
 -- order
 invariant "N2H credits and used slots add up to the ring"
   nic_credits + in_use = N2H_SLOTS;
+
+-- credits
+invariant "request credits add up"
+  request_credits + forward_credits + unanswered_snoops() = REQUEST_CREDITS;
+
+cover "a held credit meets a new snoop"
+  request_credits = 0 & forward_credits > 0
+  & exists l : line do
+      !snooping[l] & owner[l] = ENGINE & home_queue[l].count > 0 & home_queue[l].item[0].who = BY_AGENT
+    endexists;
 
 -- deadlock
 liveness "every snoop is answered"
