@@ -9,18 +9,17 @@ the first pass. D1 to D6 come from a second pass over the same plan and were
 settled in the specification. B1 was found later by a testbench probe of the
 RTL and changed the link port's credit rule. C1 and C2 were found after the
 first full sign-off, C1 in the clock tree report of run full-2 and C2 by a
-proof of the N2H read-out. No target was relaxed.
+proof of the N2H read-out. C3 was found by a directed test written from a
+reading of the H2N delivery, and the same reading of the N2H read-out found
+no such case there. No target was relaxed.
 
 The fifth column names the testbench run, protocol model or sign-off check
 that covers each row, and *ACTON-MCE specification* gives the rules that the
 fixes introduced. The status is that of the covering runs on the RTL of
-commit 9b45ac0. On it all eleven testbench runs pass (``make bench``, with
-assertions on), and the layout was checked by the full sign-off runs of run
-signoff-2, whose ``ir=func`` run passed and whose ``ir=shift`` run failed only
-in power and IR drop (see the README). The protocol models were last run as
-committed on commit e296161, where all 14 runs of ``make model`` passed, each
-run of an earlier rule finding its counterexample. They do not yet model the
-register stages added for timing or link request credits.
+commit d5028f6. On it all twelve testbench runs pass (``make bench``, with
+assertions and the delivery watch on), and all 23 runs of ``make model``
+pass on the models of commit 08dab0c, each run of an earlier rule finding
+its counterexample. The full sign-off of this RTL (run signoff-4) had not finished when this was written; run signoff-3 of the same layout passed every group that finished except those its testbench broke (see its record).
 
 .. list-table::
    :header-rows: 1
@@ -265,3 +264,18 @@ register stages added for timing or link request credits.
        back-to-back writes), ``make bench`` with assertions on, sign-off
        equivalence and mutants
      - passes
+   * - C3
+     - An H2N delivery commits at its record read, and its store read can
+       then wait behind the write queue for as long as hand-off beats arrive
+       on consecutive cycles. A host that answers the slot's next ``RdOwn``
+       at once has the new line written first, and the NIC receives a later
+       message in place of the delivered one.
+     - major
+     - A delivery goes only while the store's write queue is not full, so
+       its store read is taken in the next cycle, before the slot state
+       changes. An assertion checks that the read is never held. Two more
+       assertions check that N2H store writes are spaced and never meet the
+       slot under read, which the read-out's proof assumes.
+     - ``test=held_delivery`` (fails on the RTL before the fix), every
+       bench run with assertions on, sign-off equivalence and mutants
+     - passes in the bench and the models; sign-off in run signoff-4

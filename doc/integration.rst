@@ -5,7 +5,7 @@ ACTON-MCE integration
 ACTON-MCE is a flat ASAP7 block of 280 by 280 um with its northeast quarter
 notched out. It takes the coherent link on its west edge, the NIC cluster on
 its south edge and the AHB fabric, clocks, resets and scan on its north edge.
-It holds 14 SRAMs and 22,280 scan flops in 32 chains. The DPU needs two
+It holds 14 SRAMs and 22,255 scan flops in 32 chains. The DPU needs two
 instances, one per link. This guide tells you what you need to place, power,
 time and test them at the chip top. The behaviour behind the ports is given in
 *ACTON-MCE specification* and the ports and registers in *ACTON-MCE
@@ -79,7 +79,7 @@ Outline and notch
      - (0, 0) to (280.0, 280.0) um
    * - Notch
      - (140.022, 140.130) to (280.0, 280.0) um, the corner snapped to the
-       rows and sites (routed DEF of run full-2)
+       rows and sites (routed DEF of run signoff-3)
    * - Core margin
      - 1.08 um
    * - L-shaped core
@@ -170,7 +170,7 @@ Every output comes straight from a flop, and every input meets a flop
 without logic ahead of it, except ``nic_tx_ready`` and the AHB address-phase
 inputs. Nine AHB inputs (``ahb_hburst``, ``ahb_hprot``, ``ahb_hmastlock`` and
 ``ahb_htrans[0]``) are not read by the logic in the routed netlist of run
-full-2.
+signoff-3.
 
 
 Power
@@ -340,40 +340,45 @@ Each flop takes its clock through its group's multiplexer, ``clk`` or
 Capture therefore runs on the core clock root with ``scan_mode`` and
 ``scan_en`` low, and it is timed in the functional mode.
 
-.. list-table:: Clock arrival at the register and SRAM clock pins, from the port
+.. list-table:: Clock arrival at the register and SRAM clock pins, from the port (``make check-clock-tree``, run signoff-3)
    :header-rows: 1
-   :widths: 16 12 18 18 18 18
+   :widths: 28 12 20 20 20
 
    * - Clock
      - Corner
      - Mean
      - Latest
      - Skew
-     - Run
    * - ``clk``
      - SS
-     - 323.6 ps
-     - 340.9 ps
-     - 100.8 ps
-     - full-2
+     - 354.9 ps
+     - 368.3 ps
+     - 46.2 ps
    * - ``clk``
      - FF
-     - 205.1 ps
-     - 217.8 ps
-     - 75.0 ps
-     - full-2
+     - 223.5 ps
+     - 239.8 ps
+     - 38.3 ps
    * - ``hclk``
      - SS
-     - 186.6 ps
-     - 189.0 ps
-     - 3.4 ps
-     - full-2
+     - 199.9 ps
+     - 200.6 ps
+     - 1.3 ps
+   * - ``hclk``
+     - FF
+     - 127.9 ps
+     - 128.6 ps
+     - 1.5 ps
    * - ``shift_clk0`` to ``shift_clk3``
      - SS
-     - 267.8 to 322.9 ps
-     - 279.4 to 344.4 ps
-     - 24.7 to 133.0 ps
-     - full-2
+     - 275.2 to 354.6 ps
+     - 286.1 to 372.1 ps
+     - 32.0 to 124.0 ps
+   * - ``shift_clk0`` to ``shift_clk3``
+     - FF
+     - 171.1 to 225.7 ps
+     - 180.3 to 242.4 ps
+     - 25.9 to 82.8 ps
 
 The skew of ``clk`` comes from one SRAM clock pin that the tree reaches early.
 At the port registers alone the skew was 20.0 ps for ``clk`` (limit 50 ps)
@@ -461,9 +466,9 @@ capture with both low on ``clk`` and ``hclk``.
      - 32, eight a group, chain ``8 * g + n`` from ``scan_in[8 * g + n]`` to
        ``scan_out[8 * g + n]`` on ``shift_clk{g}``
    * - Scan flops
-     - 22,280, 5,570 a group (full-2)
+     - 22,255, 5,563 to 5,564 a group (signoff-3)
    * - Chain length
-     - 696 to 697 flops (full-2)
+     - 695 to 696 flops (signoff-3)
    * - Shift period
      - 10 ns a group, each group a quarter period after the last
 
