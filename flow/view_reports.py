@@ -190,20 +190,29 @@ def main():
     say(f"reading {run}")
     report = read_json(run / "report.json")
     name = report.get("name") or need(None, "the run's name in report.json") or run.name
+    # Write each report whose sources are complete, and fail if either is not
+    before = len(missing)
     ir_lines = ir_report(run, report, name)
+    ir_complete = len(missing) == before
+    before = len(missing)
     hold_lines = hold_report(run, report, name)
-    if missing:
-        for what in missing:
-            say(f"FAIL missing {what}")
-        say(f"FAIL {len(missing)} needed files or sections missing, nothing written")
-        sys.exit(1)
+    hold_complete = len(missing) == before
 
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
-    for kind, lines in (("ir", ir_lines), ("hold", hold_lines)):
+    for kind, lines, complete in (("ir", ir_lines, ir_complete), ("hold", hold_lines, hold_complete)):
         path = out / f"{name}_{kind}.rpt"
-        path.write_text("\n".join(lines) + "\n")
-        say(f"wrote {path}")
+        if complete:
+            path.write_text("\n".join(lines) + "\n")
+            say(f"wrote {path}")
+        else:
+            path.unlink(missing_ok=True)
+            say(f"FAIL {path} not written")
+    if missing:
+        for what in missing:
+            say(f"FAIL missing {what}")
+        say(f"FAIL {len(missing)} needed files or sections missing")
+        sys.exit(1)
 
 
 if __name__ == "__main__":
