@@ -19,7 +19,9 @@ fixes introduced. The status is that of the covering runs on the RTL of
 commit d5028f6. On it all twelve testbench runs pass (``make bench``, with
 assertions and the delivery watch on), and all 23 runs of ``make model``
 pass on the models of commit 08dab0c, each run of an earlier rule finding
-its counterexample. The full sign-off of this RTL (run signoff-4) had not finished when this was written; run signoff-3 of the same layout passed every group that finished except those its testbench broke (see its record).
+its counterexample. The layout was checked by the full
+sign-off runs of run signoff-4, whose ``ir=func`` run passed and whose
+``ir=shift`` run is open only in power and IR drop (see the README).
 
 .. list-table::
    :header-rows: 1
@@ -278,4 +280,5 @@ its counterexample. The full sign-off of this RTL (run signoff-4) had not finish
        slot under read, which the read-out's proof assumes.
      - ``test=held_delivery`` (fails on the RTL before the fix), every
        bench run with assertions on, sign-off equivalence and mutants
-     - passes in the bench and the models; sign-off in run signoff-4
+     - passes (bench, models, and sign-off equivalence and mutants in run
+       signoff-4)

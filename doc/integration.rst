@@ -11,9 +11,10 @@ time and test them at the chip top. The behaviour behind the ports is given in
 *ACTON-MCE specification* and the ports and registers in *ACTON-MCE
 interface*.
 
-Figures are taken from run full-2 (the routed layout) and run signoff-1 (its
-sign-off) unless a table says otherwise. The design is not yet signed off, and
-cells marked "to be filled from the final sign-off run" have no current figure.
+Figures are taken from run signoff-4, a ``make signoff`` from a clean
+checkout of commit 0de4888, unless a table says otherwise. The design is not
+signed off in scan shift: the shift IR drop has no sign-off figure on this
+layout (see IR drop).
 
 
 Hand-off views
@@ -274,34 +275,36 @@ block uses is 1.25 times the measured drop.
      - func VSS
      - shift VDD
      - shift VSS
-   * - Measured drop, bump to cell (signoff-1)
-     - 1.80%
-     - 1.50%
-     - 0.44%
-     - 0.44%
+   * - Measured drop, bump to cell
+     - 1.62% (signoff-4)
+     - 1.39% (signoff-4)
+     - 0.44% (signoff-1)
+     - 0.44% (signoff-1)
    * - Block's share at 1.25 times the power
-     - 2.25%
-     - 1.875%
+     - 2.03%
+     - 1.74%
      - 0.55%
      - 0.55%
    * - Left of 3% for the levels above the bump
-     - 0.75% (5.25 mV)
-     - 1.125% (7.9 mV)
+     - 0.97% (6.8 mV)
+     - 1.26% (8.8 mV)
      - 2.45%
      - 2.45%
-   * - Measured drop, final sign-off run
-     - to be filled from the final sign-off run
-     - to be filled from the final sign-off run
-     - to be filled from the final sign-off run
-     - to be filled from the final sign-off run
 
-The worst drop of func lies at (151.3, 111.0) um, in the clock tree of the
-fourth shift group just south of the notch's inside corner. The functional
-power counted was 106.4 mW at TT, of which 56.9 mW in the SRAMs, and the shift power
-21.9 mW, of which 6.2 mW in the SRAMs. The SRAM figures hold the required
-macro power and, on top of it, the SRAMs' own Liberty power (15.75 mW in
-func), so the functional drop is overstated. The levels above the bump
-therefore have at least 0.75% of VDD and 1.125% of VSS.
+The worst functional drop lies at (151.0, 108.3) um on VDD and at (236.0,
+72.4) um on VSS, in the clock trees of the fourth shift group. The functional
+power counted was 89.8 mW at TT, of which 41.3 mW in the SRAMs: their own
+Liberty power and the macro power that sign-off adds, so that each SRAM
+counts at its required full-rate power.
+
+The shift figures are a stand-in. Sign-off cannot run the shift IR drop,
+because the limits give each SRAM no added power in shift and the sign-off
+command refuses a figure that is not above zero. Run signoff-1 analysed the
+earlier full-2 layout in shift with 0.05 mW added to each SRAM (21.9 mW in
+all), and the sign-off command's power step summed 21.43 mW for shift on the
+signoff-2 layout before it stopped. Treat the shift column as an estimate
+until the shift analysis runs on this layout. The levels above the bump
+have at least 0.97% of VDD and 1.26% of VSS in func.
 
 
 Clocks
@@ -380,9 +383,12 @@ Capture therefore runs on the core clock root with ``scan_mode`` and
      - 180.3 to 242.4 ps
      - 25.9 to 82.8 ps
 
-The skew of ``clk`` comes from one SRAM clock pin that the tree reaches early.
-At the port registers alone the skew was 20.0 ps for ``clk`` (limit 50 ps)
-and 111.3 ps for the shift clocks (limit 500 ps) at SS in run signoff-1.
+Every SRAM clock gate of a group hangs at the same depth as the group's
+register leaves. ``shift_clk1`` has the widest spread because its group also
+holds the 91 fabric-side flops, whose ``hclk`` tree is shorter. At the port
+registers alone the skew at SS was 15.5 ps for ``clk`` (limit 50 ps), 0.6 ps
+for ``hclk`` and at most 97.8 ps for the shift clocks (limit 500 ps) in run
+signoff-4.
 
 
 Resets
@@ -527,8 +533,9 @@ that edge, and must have no negative hold at zero minimum delay.
      -
      -
 
-The minimum external delay is zero. The worst setup path of the block runs
-from ``nic_tx_ready`` into the NIC output register.
+The minimum external delay is zero. At TT and FF the worst setup path of
+the block runs from ``nic_tx_ready`` into the NIC output register, and at SS
+it lies inside the N2H slot table.
 
 .. list-table::
    :header-rows: 1
@@ -538,11 +545,14 @@ from ``nic_tx_ready`` into the NIC output register.
      - Value
      - Run
    * - Worst output hold slack, func at FF
-     - +54.5 ps, ``nic_rx_credit_valid``
-     - signoff-1
+     - +62.4 ps, ``lnk_tx_req_valid``
+     - signoff-4
    * - Mean clock arrival at the port registers, ``clk`` at SS and FF
-     - to be filled from the final sign-off run
-     -
+     - 332.2 ps and 210.9 ps
+     - signoff-4
+   * - Mean clock arrival at the port registers, ``hclk`` at SS and FF
+     - 193.6 ps and 125.8 ps
+     - signoff-4
 
 The block's own hold margin at FF is small (see Sign-off figures), so check
 hold across the boundary with the fast views, or flat with the routed netlist
@@ -577,20 +587,28 @@ it.
 Sign-off figures
 ================
 
+Slack is from sign-off on the extracted layout, with the 5% derates, and TNS
+is zero in every mode and corner.
+
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
    * - Figure
-     - Current (signoff-1)
-     - Final sign-off run
-   * - Setup slack at SS, func and shift
-     - +48.5 ps, +646.5 ps
-     - to be filled from the final sign-off run
-   * - Hold slack at FF, func and shift
-     - +9.3 ps, +9.3 ps
-     - to be filled from the final sign-off run
-   * - Verdict
-     - SIGNOFF FAIL, ``ir=shift`` on its pending rows only and ``ir=func``
-       on audits that timed out
-     - to be filled from the final sign-off run
+     - Value
+     - Run
+   * - Setup slack at SS, TT and FF, func
+     - +51.2, +184.1, +243.5 ps
+     - signoff-4
+   * - Setup slack at SS, TT and FF, shift
+     - +752.1, +909.1, +933.3 ps
+     - signoff-4
+   * - Hold slack at SS, TT and FF, both modes
+     - +24.2, +16.1, +9.3 ps
+     - signoff-4
+   * - Verdict, ``ir=func``
+     - SIGNOFF PASS (29 groups passed)
+     - signoff-4
+   * - Verdict, ``ir=shift``
+     - SIGNOFF OPEN, power and IR drop on their pending rows (27 groups passed)
+     - signoff-4

@@ -82,3 +82,9 @@ few report lines. The sign-off command keeps its own figures in
        design, gate-level simulation, mutants, power and IR drop failed;
        every other finished group passed
      - `signoff-3.rst <signoff-3.rst>`_
+   * - signoff-4
+     - 0de4888
+     - ``make signoff`` from a clean checkout in 3 hours 58 minutes:
+       SIGNOFF PASS for ``ir=func``; ``ir=shift`` open only in power and IR
+       drop, on their pending rows (the command refuses the zero SRAM power)
+     - `signoff-4.rst <signoff-4.rst>`_
