@@ -134,4 +134,4 @@ FINAL_PICTURE ?= doc/layout.png
 final-picture: $(PNR_DIR)/10_final.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(PNR_DIR)/10_final.def \
 	  LAYOUT_PICTURE=$(PNR_DIR)/10_final.png $(OPENROAD) -no_init -threads 1 -gui flow/picture.tcl
-	convert $(PNR_DIR)/10_final.png -resize 600x600 -colors 16 $(FINAL_PICTURE)
+	convert $(PNR_DIR)/10_final.png -resize 600x600 -colors 16 -strip $(FINAL_PICTURE)
