@@ -21,7 +21,10 @@ assertions and the delivery watch on), and all 23 runs of ``make model``
 pass on the models of commit 08dab0c, each run of an earlier rule finding
 its counterexample. The layout was checked by the full
 sign-off runs of run signoff-4, whose ``ir=func`` run passed and whose
-``ir=shift`` run is open only in power and IR drop (see the README).
+``ir=shift`` run is open only in power and IR drop, and again with the
+release bars by run release-1 on the same layout, whose ``ir=func`` run
+passed and whose ``ir=shift`` run failed only in power and IR drop (see the
+README).
 
 .. list-table::
    :header-rows: 1

@@ -12,9 +12,12 @@ time and test them at the chip top. The behaviour behind the ports is given in
 interface*.
 
 Figures are taken from run signoff-4, a ``make signoff`` from a clean
-checkout of commit 0de4888, unless a table says otherwise. The design is not
-signed off in scan shift: the shift IR drop has no sign-off figure on this
-layout (see IR drop).
+checkout of commit 0de4888, unless a table says otherwise. Run release-1, a
+``make release`` from a clean checkout of commit 9942744 with the same RTL,
+rebuilt the same layout, gave the same figures in every item and built the
+hand-off views; it is release 1.0. The design is not signed off in scan
+shift: the shift IR drop has no sign-off figure on this layout (see IR
+drop).
 
 
 Hand-off views
@@ -49,7 +52,9 @@ excerpted from the two sign-off runs, once those runs have finished.
    * - ``scan_chains.json``, ``acton_mce_scan.txt``
      - Scan chains as the flow wrote them, and as text
    * - ``acton_mce-func_ir.rpt``, ``acton_mce-shift_ir.rpt``
-     - IR drop of each sign-off run, with the power it counted
+     - IR drop of each sign-off run, with the power it counted. The shift
+       report is not written while sign-off cannot run the shift IR drop
+       (see IR drop).
    * - ``acton_mce-func_hold.rpt``, ``acton_mce-shift_hold.rpt``
      - Worst hold paths of each sign-off run at SS and FF
 
@@ -612,3 +617,9 @@ is zero in every mode and corner.
    * - Verdict, ``ir=shift``
      - SIGNOFF OPEN, power and IR drop on their pending rows (27 groups passed)
      - signoff-4
+   * - Verdict with the release bars, ``ir=func``
+     - SIGNOFF PASS (30 groups passed, goals and record included)
+     - release-1
+   * - Verdict with the release bars, ``ir=shift``
+     - SIGNOFF FAIL, power and IR drop on their pending rows (28 groups passed)
+     - release-1

@@ -88,3 +88,11 @@ few report lines. The sign-off command keeps its own figures in
        SIGNOFF PASS for ``ir=func``; ``ir=shift`` open only in power and IR
        drop, on their pending rows (the command refuses the zero SRAM power)
      - `signoff-4.rst <signoff-4.rst>`_
+   * - release-1
+     - 9942744
+     - ``make release`` from a clean checkout in 3 hours 34 minutes, release
+       1.0: SIGNOFF PASS for ``ir=func`` with the release bars; ``ir=shift``
+       fails them only in power and IR drop, on their pending rows (the
+       command still refuses the zero SRAM power); views rebuilt on its
+       database
+     - `release-1.rst <release-1.rst>`_
