@@ -1,9 +1,8 @@
 # IR drop in scan shift, SRAMs idle
-# Each SRAM's own Liberty power in shift (about 0.40 mW) already exceeds the
-# 0.05 mW that shift allows it, so sign-off adds nothing.
+# The specification allows each SRAM 0.05 mW in shift. Sign-off counts each
+# SRAM's own Liberty power at the shift workload (about 0.40 mW), which
+# already exceeds that, and adds nothing to it: no macro_mw is given, since
+# the command takes only a figure above zero. The shift analysis therefore
+# counts more SRAM power than specified.
 [power]
 mode = "shift"
-macro_mw.fakeram_256x128 = 0.0
-macro_mw.fakeram_256x64 = 0.0
-macro_mw.fakeram7_256x34 = 0.0
-macro_mw.fakeram7_64x28 = 0.0
