@@ -62,7 +62,7 @@ bench:
 	tests/run_bench.sh
 
 # Landing checks
-ci: ci-function ci-flow
+ci: ci-function ci-flow check-signoff-status
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci-function
@@ -111,7 +111,8 @@ SIGNOFF_RUNS = SIGNOFF_FIRST=func SIGNOFF_SECOND=shift \
   SIGNOFF_FIRST_JOBS=$(SIGNOFF_FIRST_JOBS) SIGNOFF_SECOND_JOBS=$(SIGNOFF_SECOND_JOBS) \
   SIGNOFF_SECOND_AFTER=$(SIGNOFF_SECOND_AFTER) SIGNOFF_MEMORY_GB=$(SIGNOFF_MEMORY_GB)
 
-signoff: gds $(PNR_DIR)/power_sources.toml checks checks-bad check-floorplan check-floorplan-bad proof-readout
+signoff: gds $(PNR_DIR)/power_sources.toml checks checks-bad check-floorplan check-floorplan-bad proof-readout \
+  check-signoff-status
 	$(SIGNOFF_RUNS) SIGNOFF_RECORD=1 flow/signoff_runs.sh $(SIGNOFF_CONFIG) $(BUILD)/signoff
 	$(MAKE) check-sram-power
 

@@ -6,7 +6,7 @@ CHECK_LAYOUT_ENV = DESIGN=$(LAYOUT_DESIGN) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=
 
 .PHONY: checks checks-bad check-vt check-vt-bad check-clock-tree check-clock-tree-bad \
   check-reset-rtl check-reset-rtl-bad check-reset-netlist check-reset-netlist-bad \
-  check-scan-shift check-scan-shift-bad check-sram-power check-sram-power-bad
+  check-scan-shift check-scan-shift-bad check-sram-power check-sram-power-bad check-signoff-status
 
 checks: check-vt check-clock-tree check-reset-rtl check-reset-netlist check-scan-shift check-floorplan-final
 checks-bad: check-vt-bad check-clock-tree-bad check-reset-rtl-bad check-reset-netlist-bad check-scan-shift-bad \
@@ -110,3 +110,20 @@ check-sram-power:
 
 check-sram-power-bad:
 	$(call expect_failure,tests/cases/sram_power_bad,$(SRAM_POWER_CHECK) tests/cases/sram_power_bad signoff/acton_mce-func.limits.toml,sram_power_bad,13 of 14 SRAMs)
+
+# Status of the sign-off recipe on small logs: both variants passing, and
+# one variant open, failed, or without a verdict line
+SIGNOFF_STATUS_CASES := tests/cases/signoff_status
+SIGNOFF_STATUS = flow/signoff_status.sh
+
+check-signoff-status:
+	@mkdir -p $(CHECKS_DIR)
+	@echo "Checking $(SIGNOFF_STATUS_CASES)/pass, which must pass"
+	@if $(SIGNOFF_STATUS) $(SIGNOFF_STATUS_CASES)/pass func=0 shift=0 > $(CHECKS_DIR)/signoff_status_pass.log 2>&1 \
+	    && grep -q "^signed off: every variant passed" $(CHECKS_DIR)/signoff_status_pass.log; then \
+	  grep -E "^ir=|^signed off" $(CHECKS_DIR)/signoff_status_pass.log; echo "PASS: two passing runs were signed off"; \
+	else \
+	  cat $(CHECKS_DIR)/signoff_status_pass.log; echo "FAIL: two passing runs were not signed off"; exit 1; fi
+	$(call expect_failure,$(SIGNOFF_STATUS_CASES)/open,$(SIGNOFF_STATUS) $(SIGNOFF_STATUS_CASES)/open func=0 shift=0,signoff_status_open,not signed off: the verdict is not SIGNOFF PASS)
+	$(call expect_failure,$(SIGNOFF_STATUS_CASES)/fail,$(SIGNOFF_STATUS) $(SIGNOFF_STATUS_CASES)/fail func=0 shift=1,signoff_status_fail,not signed off: the verdict is not SIGNOFF PASS)
+	$(call expect_failure,$(SIGNOFF_STATUS_CASES)/missing,$(SIGNOFF_STATUS) $(SIGNOFF_STATUS_CASES)/missing func=0 shift=0,signoff_status_missing,no verdict line)

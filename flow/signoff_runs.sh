@@ -97,21 +97,6 @@ wait "$second_pid"
 second_status=$?
 wait "$second_watch"
 
-# Report each run's verdict, time and peak memory
-failed=0
-for variant in "$first" "$second"; do
-  log=$out/acton_mce-$variant.log
-  verdict=$(grep -E "^SIGNOFF " "$log" | tail -1)
-  echo "ir=$variant: ${verdict:-no verdict line}"
-  if [ -f "$out/acton_mce-$variant.memory.txt" ]; then
-    sed 's/^/    /' "$out/acton_mce-$variant.memory.txt"
-  else
-    echo "    no memory summary"
-    failed=1
-  fi
-  if [ "$verdict" != "SIGNOFF PASS" ]; then
-    failed=1
-  fi
-done
-echo "exit status: ir=$first $first_status, ir=$second $second_status"
-exit $failed
+# Report each run's verdict, time and peak memory, and pass only when both
+# runs exited 0 with a verdict line that begins with SIGNOFF PASS
+flow/signoff_status.sh "$out" "$first=$first_status" "$second=$second_status"
