@@ -96,3 +96,9 @@ few report lines. The sign-off command keeps its own figures in
        command still refuses the zero SRAM power); views rebuilt on its
        database
      - `release-1.rst <release-1.rst>`_
+   * - shift-ir-1
+     - 212718b
+     - The shift power and IR-drop groups on the release-1 layout with the
+       new shift limits: both pass, 0.40% on VDD and VSS at 21.06 mW, of
+       which the SRAMs' own Liberty power is 5.55 mW
+     - `shift-ir-1.rst <shift-ir-1.rst>`_
