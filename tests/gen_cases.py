@@ -45,6 +45,9 @@ REQUEST_LOOP = 4
 # Longest gap from a delivery to the next write of its slot that counts as soon
 REWRITE_WINDOW = 16
 
+SKID_OFFSETS = 8
+RECORD_OFFSETS = 9
+
 H2N_WINDOW = 0x2_1357_9A00
 N2H_WINDOW = 0x1_2468_AC00
 OUTSIDE_LINE = 0x0_0BAD_1200
@@ -1060,6 +1063,75 @@ def core_reset(script, first=True):
     script.counters()
 
 
+# Core reset for one edge, then the checks and traffic of a fresh engine
+# The first message after the reset goes on another channel, without an
+# overrun, and its record is read before any other delivery.
+def reset_pulse(script):
+    script.core_reset(True)
+    script.core_reset(False)
+    script.nic_ready(1)
+    script.wait(20)
+    script.prologue()
+    script.read(ref.REG_RECORD_H2N)
+    script.read(ref.REG_RECORD_HI)
+    script.read(ref.REG_ARMED_LO)
+    script.channel(H2N, 0, 0, 8)
+    script.wait_armed([0])
+    script.store(0)
+    script.quiet()
+    script.check_record(H2N, 0)
+    script.stream_h2n(0, 6)
+    script.quiet()
+    script.check_stream_record(0)
+    script.emit("CHECK_CREDITS")
+    script.counters()
+
+
+# Core reset while the NIC holds off a full output register and skid
+# The NIC takes one message, and the reset edge moves one cycle at a time over
+# the skid's move to the output, its refill by the next delivery and the
+# stall that follows.
+def skid_reset(script):
+    script.step("setup")
+    script.prologue()
+    for offset in range(SKID_OFFSETS):
+        script.step(f"skid reset {offset}")
+        script.channel(H2N, 3, 32, 8)
+        script.wait_armed([3])
+        script.nic_ready(0)
+        for slot in range(32, 38):
+            script.store(slot)
+        script.quiet(deliveries=False)
+        script.emit("NIC_READY", a=1, c=100)
+        script.wait(1)
+        script.emit("NIC_READY", a=0, c=100)
+        script.wait(offset)
+        reset_pulse(script)
+
+
+# Core reset in a run of overrun deliveries
+# The NIC releases a full ring whose waiting slots were all overrun, and the
+# reset edge moves one cycle at a time over three turns of the deliveries'
+# record reads.
+def record_reset(script):
+    script.step("setup")
+    script.prologue()
+    for offset in range(RECORD_OFFSETS):
+        script.step(f"record reset {offset}")
+        script.channel(H2N, 9, 64, 16)
+        script.wait_armed([9])
+        script.nic_ready(0)
+        for slot in range(64, 80):
+            script.store(slot)
+        script.quiet(deliveries=False)
+        for slot in range(66, 80):
+            script.store(slot)
+        script.quiet(deliveries=False)
+        script.nic_ready(1)
+        script.wait(offset)
+        reset_pulse(script)
+
+
 # Fabric reset in mid-traffic
 def fabric_reset(script):
     script.step("setup")
@@ -1407,6 +1479,8 @@ SCENARIOS = [
     ("overrun", overrun),
     ("held_delivery", held_delivery),
     ("core_reset", core_reset),
+    ("skid_reset", skid_reset),
+    ("record_reset", record_reset),
     ("fabric_reset", fabric_reset),
     ("ecc", ecc),
     ("regs", regs),
