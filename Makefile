@@ -27,6 +27,7 @@ help:
 	@echo "make signoff     every stage to GDS, the project's checks and both sign-off runs"
 	@echo "make release     both sign-off runs with the release bars, after make signoff"
 	@echo "make proof-readout  proof of the N2H read-out's pop rule"
+	@echo "make proof-skid-reset proof-record-reset  proofs that two lost resets change nothing at the ports"
 
 # Content stamp of a stage's inputs
 # A stage reruns when the content of its inputs changes, not their dates.
@@ -62,7 +63,7 @@ bench:
 	tests/run_bench.sh
 
 # Landing checks
-ci: ci-function ci-flow check-signoff-status
+ci: ci-function ci-flow check-signoff-status proof-skid-reset proof-record-reset
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci-function
@@ -112,7 +113,7 @@ SIGNOFF_RUNS = SIGNOFF_FIRST=func SIGNOFF_SECOND=shift \
   SIGNOFF_SECOND_AFTER=$(SIGNOFF_SECOND_AFTER) SIGNOFF_MEMORY_GB=$(SIGNOFF_MEMORY_GB)
 
 signoff: gds $(PNR_DIR)/power_sources.toml checks checks-bad check-floorplan check-floorplan-bad proof-readout \
-  check-signoff-status
+  proof-skid-reset proof-record-reset check-signoff-status
 	$(SIGNOFF_RUNS) SIGNOFF_RECORD=1 flow/signoff_runs.sh $(SIGNOFF_CONFIG) $(BUILD)/signoff
 	$(MAKE) check-sram-power
 

@@ -102,3 +102,9 @@ few report lines. The sign-off command keeps its own figures in
        new shift limits: both pass, 0.40% on VDD and VSS at 21.06 mW, of
        which the SRAMs' own Liberty power is 5.55 mW
      - `shift-ir-1.rst <shift-ir-1.rst>`_
+   * - mutants-2
+     - e4bb15c
+     - Two bench tests aim one-edge core resets at ``skid_valid`` and
+       ``record_issued``; both mutants still survive (29 of 30, 19 of 20),
+       and two proofs show that no port sequence tells either from the RTL
+     - `mutants-2.rst <mutants-2.rst>`_
