@@ -88,8 +88,6 @@
       "+test=overrun",
       "+test=held_delivery",
       "+test=core_reset",
-      "+test=skid_reset",
-      "+test=record_reset",
       "+test=fabric_reset",
       "+test=ecc",
       "+test=regs",

@@ -1062,6 +1062,15 @@ def core_reset(script, first=True):
     script.emit("CHECK_CREDITS")
     script.counters()
 
+    # One-edge resets aimed at the NIC skid and at the H2N record pipeline,
+    # each section from a fresh engine
+    for section in (skid_reset, record_reset):
+        script.core_reset(True)
+        script.core_reset(False)
+        script.nic_ready(1)
+        script.wait(20)
+        section(script)
+
 
 # Core reset for one edge, then the checks and traffic of a fresh engine
 # The first message after the reset goes on another channel, without an
@@ -1479,8 +1488,6 @@ SCENARIOS = [
     ("overrun", overrun),
     ("held_delivery", held_delivery),
     ("core_reset", core_reset),
-    ("skid_reset", skid_reset),
-    ("record_reset", record_reset),
     ("fabric_reset", fabric_reset),
     ("ecc", ecc),
     ("regs", regs),

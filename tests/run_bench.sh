@@ -5,8 +5,7 @@ cd "$(dirname "$0")/.."
 
 build=${BENCH_BUILD:-build/bench}
 period_ns=1.0
-tests=(workload latency races rings overrun held_delivery core_reset skid_reset record_reset fabric_reset ecc regs
-  tracker shift)
+tests=(workload latency races rings overrun held_delivery core_reset fabric_reset ecc regs tracker shift)
 if [ $# -gt 0 ]; then
   tests=("$@")
 fi
