@@ -103,8 +103,16 @@ few report lines. The sign-off command keeps its own figures in
        which the SRAMs' own Liberty power is 5.55 mW
      - `shift-ir-1.rst <shift-ir-1.rst>`_
    * - mutants-2
-     - e4bb15c
-     - Two bench tests aim one-edge core resets at ``skid_valid`` and
-       ``record_issued``; both mutants still survive (29 of 30, 19 of 20),
-       and two proofs show that no port sequence tells either from the RTL
+     - e4bb15c, 8d63779
+     - One-edge core resets aimed at ``skid_valid`` and ``record_issued``,
+       first as two runs (14, more than the 12 allowed), then inside
+       ``core_reset``; both mutants still survive (29 of 30, 19 of 20), and
+       two proofs show that no port sequence tells either from the RTL
      - `mutants-2.rst <mutants-2.rst>`_
+   * - signoff-5
+     - b894c05
+     - ``make signoff`` from a clean checkout in 4 hours 4 minutes, ending
+       without an error: SIGNOFF PASS for both ``ir=func`` and ``ir=shift``,
+       shift IR drop 0.40% on each rail, ``check-sram-power`` reached and
+       passed
+     - `signoff-5.rst <signoff-5.rst>`_

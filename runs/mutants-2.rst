@@ -26,14 +26,32 @@ gatesim -j 4`` on the release-1 database 559 s::
   note: survivor 96 (control): rtl/acton_slot_table.sv:458: ... in the logic of u_slots_h2n.record_issued
   PASS  gatesim      28 of 28 items passed, 559 s
 
+The separate runs made 14 bench runs, and the sign-off command's design group
+allows at most 12: a dry run of ``make ci`` on commit 3864961 failed it
+(``fail bench/runs: 14 runs (at most 12)``). Commit 8d63779 therefore runs both sequences as the last
+sections of ``core_reset``, each after a core reset and a fresh set-up. The
+probe showed both registers at 1 at reset edges in the new ``core_reset``
+too. With that bench, ``signoff run signoff/acton_mce.toml --only
+lock,design,bench,coverage,mutants,gatesim -j 6`` passed every group::
+
+  PASS  design       14 of 14 items passed, 59 s
+  PASS  bench        20 of 20 items passed, 98 s
+  PASS  coverage     3 of 3 items passed, 118 s
+  PASS  gatesim      24 of 24 items passed, 492 s
+  PASS  mutants      2 of 2 items passed, 805 s
+  all      96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent, 2 set aside)
+  control  95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+
 Both mutants still survive, and a copy of the RTL with each loss alone passes
-both tests. The reset synchronizer gives the core a second reset edge, and at
-that edge both registers reload from state that the first edge has reset. A
-copy in which ``record_loaded`` keeps no reset as well fails
-``record_reset``, and one in which ``nic_tx_valid`` keeps no reset as well
-fails ``skid_reset``, so the tests see a loss that reaches the ports.
+the new sections. The reset synchronizer gives the core a second reset edge,
+and at that edge both registers reload from state that the first edge has
+reset. A copy in which ``record_loaded`` keeps no reset as well, and one in
+which ``nic_tx_valid`` keeps no reset as well, each fail ``core_reset``, so
+the sections see a loss that reaches the ports.
 
 The mutants stay listed as survivors. ``make proof-skid-reset`` and ``make
-proof-record-reset`` prove that no sequence at the ports tells either from the
-RTL, with the NIC data compared only while ``nic_tx_valid`` is high, as the
-interface defines it (``tests/formal/README.rst``).
+proof-record-reset`` prove that no sequence at the ports tells either from
+the RTL, with the NIC data compared only while ``nic_tx_valid`` is high, as
+the interface defines it (``tests/formal/README.rst``). Run from commit
+3864961 on a loaded machine, with their bad cases, they took 11 minutes 27
+seconds together, and each bad case was refuted.

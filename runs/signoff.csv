@@ -26,6 +26,7 @@ acton_mce-shift,exceptions,17
 acton_mce-shift,hold_slack_ns,0.009317
 acton_mce-shift,max_delays_ns,11
 acton_mce-shift,period_ns,1
+acton_mce-shift,power_mw,21.0603
 acton_mce-shift,setup_slack_ns,0.051184
 acton_mce-shift,synth_cells,113240
 acton_mce-shift,timed_endpoints,116425
