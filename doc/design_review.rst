@@ -16,15 +16,22 @@ no such case there. No target was relaxed.
 The fifth column names the testbench run, protocol model or sign-off check
 that covers each row, and *ACTON-MCE specification* gives the rules that the
 fixes introduced. The status is that of the covering runs on the RTL of
-commit d5028f6. On it all twelve testbench runs pass (``make bench``, with
-assertions and the delivery watch on), and all 23 runs of ``make model``
-pass on the models of commit 08dab0c, each run of an earlier rule finding
-its counterexample. The layout was checked by the full
-sign-off runs of run signoff-4, whose ``ir=func`` run passed and whose
-``ir=shift`` run is open only in power and IR drop, and again with the
-release bars by run release-1 on the same layout, whose ``ir=func`` run
-passed and whose ``ir=shift`` run failed only in power and IR drop (see the
-README).
+commit d5028f6. On it all twelve testbench runs of commit 8d63779 pass
+(``make bench``, with assertions and the delivery watch on), and all 23 runs of
+``make model`` pass on the models of commit 08dab0c, each run of an earlier
+rule finding its counterexample. The layout was checked by the full sign-off
+runs of run signoff-5 (``make signoff`` from a clean checkout of commit
+b894c05) and again with the release bars by run release-2 on the same build.
+All four runs passed, both IR-drop variants included (see the README).
+
+Two mutants of the sign-off command survive every run: the lost resets of
+``record_issued`` in the H2N slot table and of ``skid_valid`` in the NIC
+port. The last sections of ``test=core_reset`` aim a one-edge core reset at
+each while it holds 1, and neither catches them (run mutants-2).
+``make proof-record-reset`` and ``make proof-skid-reset`` prove that no
+sequence at the ports tells either from the RTL, the NIC data compared only
+while ``nic_tx_valid`` is high, because the reset synchronizer always gives
+the core a second reset edge. Both stay listed as survivors.
 
 .. list-table::
    :header-rows: 1
@@ -234,7 +241,7 @@ README).
        M8 and M9 mesh and the sign-off feed points follow it. The current
        floorplan has 27 bumps (13 VDD, 14 VSS) and 216 M9 feed points.
      - sign-off IR drop in function and shift
-     - passes (IR drop func 1.49%, run signoff-2; shift 0.44%, run signoff-1)
+     - passes (IR drop func 1.62% and shift 0.40%, run signoff-5)
    * - B1
      - Snoops that read published N2H lines back to back overflow the
        16-entry read-out queue with every data credit at hand, because
@@ -284,4 +291,4 @@ README).
      - ``test=held_delivery`` (fails on the RTL before the fix), every
        bench run with assertions on, sign-off equivalence and mutants
      - passes (bench, models, and sign-off equivalence and mutants in run
-       signoff-4)
+       signoff-5)

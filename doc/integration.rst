@@ -11,13 +11,13 @@ time and test them at the chip top. The behaviour behind the ports is given in
 *ACTON-MCE specification* and the ports and registers in *ACTON-MCE
 interface*.
 
-Figures are taken from run signoff-4, a ``make signoff`` from a clean
-checkout of commit 0de4888, unless a table says otherwise. Run release-1, a
-``make release`` from a clean checkout of commit 9942744 with the same RTL,
-rebuilt the same layout, gave the same figures in every item and built the
-hand-off views; it is release 1.0. The design is not signed off in scan
-shift: the shift IR drop has no sign-off figure on this layout (see IR
-drop).
+Figures are taken from run signoff-5, a ``make signoff`` from a clean
+checkout of commit b894c05, unless a table says otherwise. Run release-2,
+the ``make release`` on the same build, passed the release bars in both
+IR-drop variants, and the hand-off views were built from the same final
+database; together they are release 1.1. The layout is byte-identical to
+that of release 1.0 (run release-1), whose shift power and IR drop were
+open.
 
 
 Hand-off views
@@ -52,9 +52,7 @@ excerpted from the two sign-off runs, once those runs have finished.
    * - ``scan_chains.json``, ``acton_mce_scan.txt``
      - Scan chains as the flow wrote them, and as text
    * - ``acton_mce-func_ir.rpt``, ``acton_mce-shift_ir.rpt``
-     - IR drop of each sign-off run, with the power it counted. The shift
-       report is not written while sign-off cannot run the shift IR drop
-       (see IR drop).
+     - IR drop of each sign-off run, with the power it counted
    * - ``acton_mce-func_hold.rpt``, ``acton_mce-shift_hold.rpt``
      - Worst hold paths of each sign-off run at SS and FF
 
@@ -281,20 +279,20 @@ block uses is 1.25 times the measured drop.
      - shift VDD
      - shift VSS
    * - Measured drop, bump to cell
-     - 1.62% (signoff-4)
-     - 1.39% (signoff-4)
-     - 0.44% (signoff-1)
-     - 0.44% (signoff-1)
+     - 1.62% (signoff-5)
+     - 1.39% (signoff-5)
+     - 0.40% (signoff-5)
+     - 0.40% (signoff-5)
    * - Block's share at 1.25 times the power
      - 2.03%
      - 1.74%
-     - 0.55%
-     - 0.55%
+     - 0.50%
+     - 0.50%
    * - Left of 3% for the levels above the bump
      - 0.97% (6.8 mV)
      - 1.26% (8.8 mV)
-     - 2.45%
-     - 2.45%
+     - 2.50% (17.5 mV)
+     - 2.50% (17.5 mV)
 
 The worst functional drop lies at (151.0, 108.3) um on VDD and at (236.0,
 72.4) um on VSS, in the clock trees of the fourth shift group. The functional
@@ -302,14 +300,15 @@ power counted was 89.8 mW at TT, of which 41.3 mW in the SRAMs: their own
 Liberty power and the macro power that sign-off adds, so that each SRAM
 counts at its required full-rate power.
 
-The shift figures are a stand-in. Sign-off cannot run the shift IR drop,
-because the limits give each SRAM no added power in shift and the sign-off
-command refuses a figure that is not above zero. Run signoff-1 analysed the
-earlier full-2 layout in shift with 0.05 mW added to each SRAM (21.9 mW in
-all), and the sign-off command's power step summed 21.43 mW for shift on the
-signoff-2 layout before it stopped. Treat the shift column as an estimate
-until the shift analysis runs on this layout. The levels above the bump
-have at least 0.97% of VDD and 1.26% of VSS in func.
+The worst shift drop lies at the H2N channel table SRAM, near (104.1, 89.3)
+um on both rails. The shift power counted was 21.06 mW at TT over the shift
+workload, of which 5.55 mW in the SRAMs. In shift the limits add nothing to
+the SRAMs, so each counts at its own Liberty power at the shift workload,
+0.396 to 0.397 mW for each of the four sizes, against the 0.05 mW that the
+requirements give it (0.70 mW for all 14). The shift column therefore counts
+4.85 mW more than specified and is an upper bound. The levels above the bump
+have at least 0.97% of VDD and 1.26% of VSS in func, and 2.50% of each in
+shift.
 
 
 Clocks
@@ -393,7 +392,7 @@ register leaves. ``shift_clk1`` has the widest spread because its group also
 holds the 91 fabric-side flops, whose ``hclk`` tree is shorter. At the port
 registers alone the skew at SS was 15.5 ps for ``clk`` (limit 50 ps), 0.6 ps
 for ``hclk`` and at most 97.8 ps for the shift clocks (limit 500 ps) in run
-signoff-4.
+signoff-5.
 
 
 Resets
@@ -551,13 +550,13 @@ it lies inside the N2H slot table.
      - Run
    * - Worst output hold slack, func at FF
      - +62.4 ps, ``lnk_tx_req_valid``
-     - signoff-4
+     - signoff-5
    * - Mean clock arrival at the port registers, ``clk`` at SS and FF
      - 332.2 ps and 210.9 ps
-     - signoff-4
+     - signoff-5
    * - Mean clock arrival at the port registers, ``hclk`` at SS and FF
      - 193.6 ps and 125.8 ps
-     - signoff-4
+     - signoff-5
 
 The block's own hold margin at FF is small (see Sign-off figures), so check
 hold across the boundary with the fast views, or flat with the routed netlist
@@ -586,7 +585,7 @@ it.
        views that pass one, and the SRAM clock pins among the clock arrivals
    * - SRAM power
      - Total power and the IR drop, together with the required macro power
-       that sign-off adds
+       that sign-off adds in func
 
 
 Sign-off figures
@@ -604,22 +603,22 @@ is zero in every mode and corner.
      - Run
    * - Setup slack at SS, TT and FF, func
      - +51.2, +184.1, +243.5 ps
-     - signoff-4
+     - signoff-5
    * - Setup slack at SS, TT and FF, shift
      - +752.1, +909.1, +933.3 ps
-     - signoff-4
+     - signoff-5
    * - Hold slack at SS, TT and FF, both modes
      - +24.2, +16.1, +9.3 ps
-     - signoff-4
+     - signoff-5
    * - Verdict, ``ir=func``
      - SIGNOFF PASS (29 groups passed)
-     - signoff-4
+     - signoff-5
    * - Verdict, ``ir=shift``
-     - SIGNOFF OPEN, power and IR drop on their pending rows (27 groups passed)
-     - signoff-4
+     - SIGNOFF PASS (29 groups passed)
+     - signoff-5
    * - Verdict with the release bars, ``ir=func``
      - SIGNOFF PASS (30 groups passed, goals and record included)
-     - release-1
+     - release-2
    * - Verdict with the release bars, ``ir=shift``
-     - SIGNOFF FAIL, power and IR drop on their pending rows (28 groups passed)
-     - release-1
+     - SIGNOFF PASS (30 groups passed, goals and record included)
+     - release-2

@@ -1415,9 +1415,12 @@ Liberty power at the workload. In the functional case each figure is therefore
 the required power less the Liberty share that run full-2 measured (2.726,
 1.236, 0.258 and 0.330 mW for the four sizes), so that each macro counts at its
 required 4, 2.5, 1.5 or 0.6 mW, within a few percent that follow its own
-activity. In shift the figure is zero, because each macro's Liberty power
-(about 0.40 mW) already exceeds the 0.05 mW required, so the shift analysis
-counts more SRAM power than specified.
+activity. In shift the limits give no figure, because each macro's Liberty
+power at the shift workload already exceeds the 0.05 mW required. Sign-off
+then counts that Liberty power alone, 0.396 to 0.397 mW for each of the four
+sizes and 5.55 mW for all fourteen, against 0.70 mW required (run
+signoff-5), so the shift analysis counts 4.85 mW more SRAM power than
+specified and its drop is an upper bound.
 
 .. list-table::
    :header-rows: 1
@@ -1427,14 +1430,17 @@ counts more SRAM power than specified.
      - Functional
      - Shift
    * - Total power
-     - 106.4 mW (run signoff-1)
-     - 21.9 mW (run signoff-1)
+     - 89.8 mW (run signoff-5)
+     - 21.06 mW (run signoff-5)
+   * - SRAM power counted
+     - 41.3 mW (run signoff-5)
+     - 5.55 mW (run signoff-5)
    * - Worst static drop, VDD
-     - 1.80% (run signoff-1)
-     - 0.44% (run signoff-1)
+     - 1.62% (run signoff-5)
+     - 0.40% (run signoff-5)
    * - Worst static drop, VSS
-     - 1.50% (run signoff-1)
-     - 0.44% (run signoff-1)
+     - 1.39% (run signoff-5)
+     - 0.40% (run signoff-5)
 
 
 Timing budgets

@@ -116,3 +116,9 @@ few report lines. The sign-off command keeps its own figures in
        shift IR drop 0.40% on each rail, ``check-sram-power`` reached and
        passed
      - `signoff-5.rst <signoff-5.rst>`_
+   * - release-2
+     - b894c05
+     - ``make release`` on the build of signoff-5 in 3 hours 36 minutes,
+       release 1.1: SIGNOFF PASS for both variants with the release bars,
+       nothing open; views and all four reports rebuilt on its database
+     - `release-2.rst <release-2.rst>`_
