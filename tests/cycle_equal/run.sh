@@ -1,0 +1,66 @@
+#!/usr/bin/env bash
+# Cycle comparison of the RTL against a reference commit
+# Runs every bench test on the reference RTL and on the working tree's RTL,
+# each with a dump of the design's ports, and compares every port's value at
+# every change. The bench is the working tree's in both builds.
+# Usage: tests/cycle_equal/run.sh REFERENCE_COMMIT [BUILD_FOLDER] [TEST...]
+set -u
+cd "$(dirname "$0")/../.."
+reference=${1:?reference commit}
+build=${2:-build/cycle_equal}
+shift $(( $# >= 2 ? 2 : $# ))
+tests=(workload latency races rings overrun held_delivery core_reset fabric_reset ecc regs tracker shift)
+if [ $# -gt 0 ]; then
+  tests=("$@")
+fi
+mkdir -p "$build"
+build=$(cd "$build" && pwd)
+
+# Port names of the design, from its module header
+sed -n '/^module acton_mce/,/^);/p' rtl/acton_mce.sv \
+  | grep -E '^\s*(input|output)' | sed -E 's/.*[[:space:]]([A-Za-z_][A-Za-z0-9_]*),?\s*(\/\/.*)?$/\1/' > "$build/ports.txt"
+if [ "$(wc -l < "$build/ports.txt")" -lt 10 ]; then
+  echo "FAIL: too few ports read from rtl/acton_mce.sv"; exit 1
+fi
+
+# Reference RTL from git, candidate RTL from the working tree
+rm -rf "$build/reference_rtl"
+mkdir -p "$build/reference_rtl"
+if ! git archive "$reference" rtl | tar -x -C "$build/reference_rtl"; then
+  echo "FAIL: commit $reference has no rtl"; exit 1
+fi
+
+build_bench() {
+  local name=$1 rtl=$2
+  if ! verilator --binary --timing --trace-vcd -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+      --top-module acton_mce_tb -Mdir "$build/$name" -o tb \
+      "$rtl"/*.sv "$rtl"/sim/*.sv tb/*.sv tests/cycle_equal/port_dump.sv > "$build/$name.log" 2>&1; then
+    echo "FAIL: the $name bench did not build, see $build/$name.log"; exit 1
+  fi
+}
+build_bench reference "$build/reference_rtl/rtl" &
+build_bench candidate rtl &
+wait
+for name in reference candidate; do
+  [ -x "$build/$name/tb" ] || { echo "FAIL: no $name bench"; exit 1; }
+done
+
+failed=0
+for test in "${tests[@]}"; do
+  for name in reference candidate; do
+    "$build/$name/tb" "+test=$test" "+period_ns=1.0" "+port_dump=$build/$test.$name.vcd" \
+      > "$build/$test.$name.log" 2>&1 &
+  done
+  wait
+  verdict="equal"
+  if ! python3 tests/cycle_equal/compare.py "$build/$test.reference.vcd" "$build/$test.candidate.vcd" \
+      "$build/ports.txt" > "$build/$test.compare.txt" 2>&1; then
+    verdict="DIFFERENT"
+    failed=$((failed + 1))
+  fi
+  printf '%-14s %-10s %s\n' "$test" "$verdict" "$(tail -1 "$build/$test.compare.txt")"
+  grep -m 5 -E "^(DIFFER|MISSING)" "$build/$test.compare.txt" | sed 's/^/               /'
+  rm -f "$build/$test.reference.vcd" "$build/$test.candidate.vcd"
+done
+echo "cycle comparison against $reference: $(( ${#tests[@]} - failed )) of ${#tests[@]} tests equal at every port"
+[ "$failed" -eq 0 ]
