@@ -31,6 +31,7 @@ read_spef $pnr_dir/10_final.spef
 read_modes
 report_scenes 10_final
 report_clock_trees 10_final
+report_clock_gates 10_final
 report_design_area
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap fanout} > $report_dir/10_final_setup.rpt
 report_checks -path_delay min -group_path_count 20 -sort_by_slack -fields {slew cap fanout} > $report_dir/10_final_hold.rpt

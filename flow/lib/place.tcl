@@ -44,6 +44,7 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_tns
 report_design_area
+report_clock_gates 6_place
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} > $report_dir/6_place_setup.rpt
 report_checks -path_delay max -group_path_count 1000 -format end > $report_dir/6_place_endpoints.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/6_place_drv.rpt

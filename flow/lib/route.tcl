@@ -102,6 +102,7 @@ if {$step eq "global"} {
   estimate_parasitics -global_routing
   read_modes
   report_scenes 8_grt
+  report_clock_gates 8_grt
   report_clock_trees 8_grt
   report_design_area
   report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap fanout} > $report_dir/8_grt_setup.rpt
@@ -137,4 +138,5 @@ if {$step eq "global"} {
   read_spef $pnr_dir/9_route.spef
   read_modes
   report_scenes 9_route
+  report_clock_gates 9_route
 }

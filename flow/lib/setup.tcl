@@ -277,3 +277,73 @@ proc report_clock_trees {stage} {
   close $stream
   puts $text
 }
+
+# Report the register clock gates: count, flops behind them, enable slack
+# A gate's latch takes its enable at the edge at the gate, ahead of the edge
+# at its flops, so the enables are reported apart from the data paths.
+# SRAM gates are counted apart, since a macro is their only load.
+proc report_clock_gates {stage} {
+  set register_gates {}
+  set macro_gates 0
+  set flops 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set gated [[$inst findITerm GCLK] getNet]
+    set sinks [expr {$gated eq "NULL" ? {} : [clock_sinks $gated]}]
+    set behind 0
+    set macro 0
+    foreach sink $sinks {
+      if {[[[$sink getInst] getMaster] isBlock]} {
+        set macro 1
+      } else {
+        incr behind
+      }
+    }
+    if {$macro} {
+      incr macro_gates
+    } else {
+      lappend register_gates [list $inst $behind]
+      incr flops $behind
+    }
+  }
+  set lines [list "Register clock gates after $stage: [llength $register_gates] gates, $flops flops behind them;\
+    $macro_gates SRAM gates"]
+  if {[llength $register_gates]} {
+    set counts [lmap entry $register_gates {lindex $entry 1}]
+    lappend lines "Flops a gate: [tcl::mathfunc::min {*}$counts] to [tcl::mathfunc::max {*}$counts]"
+    set pins [lmap entry $register_gates {sta::db_to_sta_pin [[lindex $entry 0] findITerm ENA]}]
+    set modes [expr {[info exists ::stage_modes] ? $::stage_modes : [list func $::env(SDC)]}]
+    foreach {mode sdc} $modes {
+      if {$mode ne "func"} {
+        continue
+      }
+      if {[info exists ::stage_modes]} {
+        set_mode $mode
+      }
+      foreach corner $::stage_corners {
+        set scene ${mode}_$corner
+        if {[info exists ::stage_modes]} {
+          set paths [find_timing_paths -to $pins -path_delay max -scenes $scene -group_path_count 1]
+        } else {
+          set paths [find_timing_paths -to $pins -path_delay max -group_path_count 1]
+        }
+        if {[llength $paths] == 0} {
+          lappend lines "$scene: no timed enable path"
+          continue
+        }
+        set path [lindex $paths 0]
+        lappend lines [format "%s: worst enable setup slack %.1f ps at %s" $scene \
+          [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+      }
+      if {[info exists ::stage_modes]} {
+        set_mode [lindex $::stage_modes 0]
+      }
+    }
+  }
+  set stream [open $::report_dir/${stage}_clock_gates.rpt w]
+  puts $stream [join $lines \n]
+  close $stream
+  puts [join $lines \n]
+}

@@ -1,90 +1,65 @@
 #!/usr/bin/env python3
-"""Compare the port values of two value-change dumps of one bench run.
+"""Compare two port records of one bench run.
 
-Usage: compare.py REFERENCE.vcd CANDIDATE.vcd PORTS
-PORTS holds one port name a line. Each port's value is compared at every
-time at which either dump changes it. Prints each port that differs, with
-its first differing time, and exits 1 if any port differs or is missing.
+Usage: compare.py REFERENCE CANDIDATE PORTS
+Each record line holds a time and the port vector in hex, written whenever
+the vector changed at a clock edge. PORTS lists the port names and widths in
+the vector's order, most significant first. Prints the first difference of
+each port and exits 1 on any difference.
 """
 import sys
 
 
-def read(path, ports):
-    """Return {port: [(time, value), ...]} for the ports in the design's scope."""
-    codes = {}
-    depth = 0
-    scope = []
-    changes = {}
+def read(path):
+    records = []
     with open(path) as handle:
         for line in handle:
-            words = line.split()
-            if not words:
-                continue
-            if words[0] == "$scope":
-                scope.append(words[2])
-            elif words[0] == "$upscope":
-                scope.pop()
-            elif words[0] == "$var":
-                if scope and scope[-1] == "dut" and words[4] in ports:
-                    codes.setdefault(words[3], []).append(words[4])
-            elif words[0] == "$enddefinitions":
-                break
-        time = 0
-        for line in handle:
-            head = line[0]
-            if head == "#":
-                time = int(line[1:])
-                continue
-            if head == "b":
-                value, code = line[1:].split()
-            elif head in "01xzXZ":
-                value, code = head, line[1:].strip()
-            else:
-                continue
-            for port in codes.get(code, ()):
-                history = changes.setdefault(port, [])
-                if history and history[-1][0] == time:
-                    history[-1] = (time, value)
-                else:
-                    history.append((time, value))
-    return changes, set(p for names in codes.values() for p in names)
-
-
-def normal(value):
-    return value.lstrip("0") or "0"
+            fields = line.split()
+            if len(fields) != 2:
+                sys.exit(f"FAIL: unparsed line in {path}: {line.strip()}")
+            records.append((int(fields[0]), int(fields[1].replace("x", "0").replace("z", "0"), 16),
+                            "x" in fields[1] or "z" in fields[1]))
+    return records
 
 
 def main():
     if len(sys.argv) != 4:
         print(__doc__.strip())
         sys.exit(2)
-    ports = [p.strip() for p in open(sys.argv[3]) if p.strip()]
-    reference, seen_r = read(sys.argv[1], set(ports))
-    candidate, seen_c = read(sys.argv[2], set(ports))
-    failed = 0
-    for port in ports:
-        if port not in seen_r or port not in seen_c:
-            print(f"MISSING {port}")
-            failed += 1
-            continue
-        a = reference.get(port, [])
-        b = candidate.get(port, [])
-        times = sorted(set(t for t, _ in a) | set(t for t, _ in b))
-        ia = ib = 0
-        va = vb = None
-        for time in times:
-            while ia < len(a) and a[ia][0] <= time:
-                va = normal(a[ia][1])
-                ia += 1
-            while ib < len(b) and b[ib][0] <= time:
-                vb = normal(b[ib][1])
-                ib += 1
-            if va != vb:
-                print(f"DIFFER {port} at {time} ps: {va} against {vb}")
-                failed += 1
-                break
-    print(f"{len(ports) - failed} of {len(ports)} ports equal")
-    sys.exit(1 if failed else 0)
+    ports = []
+    for line in open(sys.argv[3]):
+        name, width = line.split()
+        ports.append((name, int(width)))
+    total = sum(width for _, width in ports)
+    reference = read(sys.argv[1])
+    candidate = read(sys.argv[2])
+    if not reference or not candidate:
+        print("FAIL: an empty port record")
+        sys.exit(1)
+
+    # Walk both records over the union of their times
+    times = sorted(set(t for t, _, _ in reference) | set(t for t, _, _ in candidate))
+    ia = ib = 0
+    va = vb = None
+    differing = {}
+    for time in times:
+        while ia < len(reference) and reference[ia][0] <= time:
+            va = reference[ia][1]
+            ia += 1
+        while ib < len(candidate) and candidate[ib][0] <= time:
+            vb = candidate[ib][1]
+            ib += 1
+        if va != vb:
+            diff = (va or 0) ^ (vb or 0)
+            shift = total
+            for name, width in ports:
+                shift -= width
+                if name not in differing and (diff >> shift) & ((1 << width) - 1):
+                    differing[name] = time
+    for name, time in sorted(differing.items(), key=lambda item: item[1]):
+        print(f"DIFFER {name} first at {time} ps")
+    print(f"{len(ports) - len(differing)} of {len(ports)} ports equal over {len(times)} changes")
+    sys.exit(1 if differing else 0)
 
 
 if __name__ == "__main__":
