@@ -3,6 +3,7 @@
 module acton_link_port (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         core_ready,
 
   input  logic         lnk_rx_req_valid,
@@ -78,6 +79,11 @@ module acton_link_port (
 
   localparam int DAT_BUFFER_DEPTH = 4;
 
+  // Split each data buffer entry into five clock gates of at most 128 flops
+  localparam int DAT_ENTRY_BITS = 521;
+  localparam int DAT_GATE_PARTS = 5;
+  localparam int DAT_GATE_PART = (DAT_ENTRY_BITS + DAT_GATE_PARTS - 1) / DAT_GATE_PARTS;
+
   // Hold at most 63 transmit credits a channel
   localparam int HELD_WIDTH = 6;
 
@@ -114,8 +120,15 @@ module acton_link_port (
   logic                  rsp_push0;
   logic                  rsp_push1;
   logic [9:0]            rsp_out;
+  logic                  rsp_queue_enable;
 
-  logic [520:0]          dat_buffer [DAT_BUFFER_DEPTH];
+  // Keep each gated clock a net of its own. Verilator 5.046 stops with an internal
+  // error in V3Localize when it folds many gated clocks into their triggers in a
+  // traced build.
+  logic                  rsp_queue_clk /* verilator public_flat_rd */;
+
+  logic [DAT_ENTRY_BITS-1:0] dat_buffer [DAT_BUFFER_DEPTH];
+  logic [DAT_ENTRY_BITS-1:0] dat_incoming;
   logic [2:0]            dat_count;
   logic [2:0]            dat_count_after;
   logic                  dat_push;
@@ -280,6 +293,17 @@ module acton_link_port (
     endcase
   end
 
+  // Gate the response queue by any push or pop. Every entry keeps its own
+  // select, because a push writes only the entries at the fill level.
+  assign rsp_queue_enable = rsp_push0 | rsp_push1 | rsp_pop | ~rst_n;
+
+  acton_clock_gate u_rsp_queue_gate (
+    .clk         (clk),
+    .enable      (rsp_queue_enable),
+    .test_enable (scan_en),
+    .gated_clk   (rsp_queue_clk)
+  );
+
   for (genvar index = 0; index < RSP_QUEUE_DEPTH; index++) begin : g_rsp_queue
     logic [9:0] shifted;
     logic       after_base;
@@ -301,7 +325,7 @@ module acton_link_port (
     assign write0 = rsp_push0 & rsp_fill_base[index];
     assign write1 = rsp_push1 & (rsp_push0 ? after_base : rsp_fill_base[index]);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge rsp_queue_clk) begin
       if (write0) begin
         rsp_queue[index] <= {rsp0_opcode, rsp0_tag};
       end else if (write1) begin
@@ -352,22 +376,53 @@ module acton_link_port (
     end
   end
 
+  // Gate each entry by its push or a shift. Every entry keeps its hold multiplexer,
+  // because the gate stays open through a core reset, when the entries must hold
+  // what the data pins show. The last entry has nothing to shift in.
+  assign dat_incoming = {tx_dat_poison, tx_dat_tag, tx_dat_data};
+
   for (genvar index = 0; index < DAT_BUFFER_DEPTH; index++) begin : g_dat_buffer
-    logic [520:0] shifted;
+    logic                      entry_write;
+    logic                      entry_enable;
+    logic [DAT_ENTRY_BITS-1:0] shifted;
+    logic [DAT_ENTRY_BITS-1:0] entry_stored;
+
+    assign entry_write = dat_push & (dat_count_after == 3'(index));
 
     if (index < DAT_BUFFER_DEPTH - 1) begin : g_shift
       assign shifted = dat_buffer[index + 1];
+      assign entry_enable = entry_write | dat_leave | ~rst_n;
     end else begin : g_last
       assign shifted = dat_buffer[index];
+      assign entry_enable = entry_write | ~rst_n;
     end
 
-    always_ff @(posedge clk) begin
-      if (dat_push && dat_count_after == 3'(index)) begin
-        dat_buffer[index] <= {tx_dat_poison, tx_dat_tag, tx_dat_data};
-      end else if (dat_leave) begin
-        dat_buffer[index] <= shifted;
+    for (genvar part = 0; part < DAT_GATE_PARTS; part++) begin : g_part
+      localparam int LOW = part * DAT_GATE_PART;
+      localparam int WIDTH = (part < DAT_GATE_PARTS - 1) ? DAT_GATE_PART : DAT_ENTRY_BITS - LOW;
+
+      logic             dat_clk /* verilator public_flat_rd */;
+      logic [WIDTH-1:0] stored;
+
+      acton_clock_gate u_dat_gate (
+        .clk         (clk),
+        .enable      (entry_enable),
+        .test_enable (scan_en),
+        .gated_clk   (dat_clk)
+      );
+
+      always_ff @(posedge dat_clk) begin
+        if (entry_write) begin
+          stored <= dat_incoming[LOW +: WIDTH];
+        end else if (dat_leave) begin
+          stored <= shifted[LOW +: WIDTH];
+        end
       end
+
+      assign entry_stored[LOW +: WIDTH] = stored;
     end
+
+    assign dat_buffer[index] = entry_stored;
   end
 
   assign {lnk_tx_dat_poison, lnk_tx_dat_tag, lnk_tx_dat_data} = dat_buffer[0];

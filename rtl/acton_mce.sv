@@ -281,6 +281,7 @@ module acton_mce #(
   acton_link_port u_link (
     .clk                (clk),
     .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
     .core_ready         (core_ready),
     .lnk_rx_req_valid   (lnk_rx_req_valid),
     .lnk_rx_req_opcode  (lnk_rx_req_opcode),

@@ -34,6 +34,15 @@ module acton_slot_store #(
   // Store the check byte of word w at bit 512 + 8w, above the data
   localparam int LINE_BITS = 576;
 
+  // Split each gated bank into five clock gates of at most 128 flops
+  localparam int GATE_PARTS = 5;
+  localparam int ENTRY_BITS = 8 + LINE_BITS;
+  localparam int CAPTURE_BITS = META_WIDTH + LINE_BITS;
+  localparam int RESPONSE_BITS = META_WIDTH + 16 + 512;
+  localparam int ENTRY_PART = (ENTRY_BITS + GATE_PARTS - 1) / GATE_PARTS;
+  localparam int CAPTURE_PART = (CAPTURE_BITS + GATE_PARTS - 1) / GATE_PARTS;
+  localparam int RESPONSE_PART = (RESPONSE_BITS + GATE_PARTS - 1) / GATE_PARTS;
+
   logic [63:0]           write_check;
   logic [511:0]          flip_mask;
   logic [LINE_BITS-1:0]  write_line;
@@ -48,6 +57,8 @@ module acton_slot_store #(
   logic [1:0]            entry_valid;
   logic [7:0]            entry_slot [2];
   logic [LINE_BITS-1:0]  entry_line [2];
+  logic [1:0]            entry_write;
+  logic [ENTRY_BITS-1:0] entry_next;
   logic                  oldest;
 
   logic                  queue_full;
@@ -75,12 +86,18 @@ module acton_slot_store #(
   logic                  capture_valid;
   logic [META_WIDTH-1:0] capture_meta;
   logic [LINE_BITS-1:0]  capture_line;
+  logic                  capture_enable;
+  logic [CAPTURE_BITS-1:0] capture_next;
+  logic [CAPTURE_BITS-1:0] capture_stored;
 
   logic [511:0]          decoded_data;
   logic [7:0]            word_corrected;
   logic [7:0]            word_uncorrectable;
   logic [7:0]            response_corrected;
   logic [7:0]            response_uncorrectable;
+  logic                  response_enable;
+  logic [RESPONSE_BITS-1:0] response_next;
+  logic [RESPONSE_BITS-1:0] response_stored;
 
   // Encode each word
   for (genvar word = 0; word < 8; word++) begin : g_encode
@@ -170,11 +187,43 @@ module acton_slot_store #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (wr_valid) begin
-      entry_slot[push_index] <= wr_slot;
-      entry_line[push_index] <= write_line;
+  // Load the whole entry under its own gate
+  assign entry_write[0] = wr_valid & ~push_index;
+  assign entry_write[1] = wr_valid & push_index;
+  assign entry_next = {wr_slot, write_line};
+
+  for (genvar index = 0; index < 2; index++) begin : g_entry
+    logic                  entry_enable;
+    logic [ENTRY_BITS-1:0] entry_stored;
+
+    assign entry_enable = entry_write[index] | ~rst_n;
+
+    for (genvar part = 0; part < GATE_PARTS; part++) begin : g_part
+      localparam int LOW = part * ENTRY_PART;
+      localparam int WIDTH = (part < GATE_PARTS - 1) ? ENTRY_PART : ENTRY_BITS - LOW;
+
+      // Keep each gated clock a net of its own. Verilator 5.046 stops with an
+      // internal error in V3Localize when it folds many gated clocks into their
+      // triggers in a traced build.
+      logic             entry_clk /* verilator public_flat_rd */;
+      logic [WIDTH-1:0] stored;
+
+      acton_clock_gate u_entry_gate (
+        .clk         (clk),
+        .enable      (entry_enable),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        stored <= entry_next[LOW +: WIDTH];
+      end
+
+      assign entry_stored[LOW +: WIDTH] = stored;
     end
+
+    assign entry_slot[index] = entry_stored[ENTRY_BITS-1 -: 8];
+    assign entry_line[index] = entry_stored[LINE_BITS-1:0];
   end
 
   // Find the newest matching write
@@ -246,16 +295,31 @@ module acton_slot_store #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issued_valid) begin
-      capture_meta <= issued_meta;
-      if (issued_bypass) begin
-        capture_line <= entry_line[issued_index];
-      end else begin
-        capture_line <= macro_line;
-      end
+  assign capture_enable = issued_valid | ~rst_n;
+  assign capture_next = {issued_meta, issued_bypass ? entry_line[issued_index] : macro_line};
+
+  for (genvar part = 0; part < GATE_PARTS; part++) begin : g_capture
+    localparam int LOW = part * CAPTURE_PART;
+    localparam int WIDTH = (part < GATE_PARTS - 1) ? CAPTURE_PART : CAPTURE_BITS - LOW;
+
+    logic             capture_clk /* verilator public_flat_rd */;
+    logic [WIDTH-1:0] stored;
+
+    acton_clock_gate u_capture_gate (
+      .clk         (clk),
+      .enable      (capture_enable),
+      .test_enable (scan_en),
+      .gated_clk   (capture_clk)
+    );
+
+    always_ff @(posedge capture_clk) begin
+      stored <= capture_next[LOW +: WIDTH];
     end
+
+    assign capture_stored[LOW +: WIDTH] = stored;
   end
+
+  assign {capture_meta, capture_line} = capture_stored;
 
   // Decode each word
   for (genvar word = 0; word < 8; word++) begin : g_decode
@@ -277,14 +341,31 @@ module acton_slot_store #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (capture_valid) begin
-      rd_resp_data <= decoded_data;
-      rd_resp_meta <= capture_meta;
-      response_corrected <= word_corrected;
-      response_uncorrectable <= word_uncorrectable;
+  assign response_enable = capture_valid | ~rst_n;
+  assign response_next = {capture_meta, word_uncorrectable, word_corrected, decoded_data};
+
+  for (genvar part = 0; part < GATE_PARTS; part++) begin : g_response
+    localparam int LOW = part * RESPONSE_PART;
+    localparam int WIDTH = (part < GATE_PARTS - 1) ? RESPONSE_PART : RESPONSE_BITS - LOW;
+
+    logic             response_clk /* verilator public_flat_rd */;
+    logic [WIDTH-1:0] stored;
+
+    acton_clock_gate u_response_gate (
+      .clk         (clk),
+      .enable      (response_enable),
+      .test_enable (scan_en),
+      .gated_clk   (response_clk)
+    );
+
+    always_ff @(posedge response_clk) begin
+      stored <= response_next[LOW +: WIDTH];
     end
+
+    assign response_stored[LOW +: WIDTH] = stored;
   end
+
+  assign {rd_resp_meta, response_uncorrectable, response_corrected, rd_resp_data} = response_stored;
 
   assign rd_resp_uncorrectable = |response_uncorrectable;
 

@@ -160,6 +160,7 @@ module harness (
   acton_link_port u_link (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (1'b0),
     .core_ready        (core_ready),
     .lnk_rx_req_valid  (1'b0),
     .lnk_rx_req_opcode (2'd0),
