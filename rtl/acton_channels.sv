@@ -651,7 +651,19 @@ module acton_channels #(
   end
 
   // Track which channels are enabled
-  always_ff @(posedge clk) begin
+  logic enabled_clk;
+  logic enabled_enable;
+
+  assign enabled_enable = enable_done | disable_done | !rst_n;
+
+  acton_clock_gate u_enabled_gate (
+    .clk         (clk),
+    .enable      (enabled_enable),
+    .test_enable (scan_en),
+    .gated_clk   (enabled_clk)
+  );
+
+  always_ff @(posedge enabled_clk) begin
     if (!rst_n) begin
       enabled <= '0;
     end else if (enable_done) begin
@@ -940,17 +952,41 @@ module acton_channels #(
       end
     end
 
+    // Gate the heads in groups of eight channels
+    // A valid lookup stands in for the delivery, whose room checks come late.
+    logic [7:0] head_clk;
+
+    for (genvar g = 0; g < 8; g++) begin : g_head_gate
+      logic enable;
+
+      assign enable = (enable_done & (config_channel[5:3] == 3'(g)))
+                    | (look_valid & (look_channel[5:3] == 3'(g)))
+                    | (wrap_done & (wrap_owner[5:3] == 3'(g)))
+                    | !rst_n;
+
+      acton_clock_gate u_head_gate (
+        .clk         (clk),
+        .enable      (enable),
+        .test_enable (scan_en),
+        .gated_clk   (head_clk[g])
+      );
+    end
+
     // Move heads and set ready bits
     for (genvar c = 0; c < 64; c++) begin : g_channel
-      always_ff @(posedge clk) begin
+      logic [7:0] head_stored;
+
+      always_ff @(posedge head_clk[c / 8]) begin
         if (enable_done & (config_channel == 6'(c))) begin
-          head[c] <= new_base;
+          head_stored <= new_base;
         end else if (deliver & !look_end & (look_channel == 6'(c))) begin
-          head[c] <= look_next;
+          head_stored <= look_next;
         end else if (wrap_done & (wrap_owner == 6'(c))) begin
-          head[c] <= read_base;
+          head_stored <= read_base;
         end
       end
+
+      assign head[c] = head_stored;
 
       always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -995,7 +1031,19 @@ module acton_channels #(
     assign verify_abort = (enable_done | disable_done) & (config_channel == verify_channel)
                         & (verify_state != VERIFY_IDLE);
 
-    always_ff @(posedge clk) begin
+    logic arming_clk;
+    logic arming_enable;
+
+    assign arming_enable = enable_done | disable_done | ((verify_state == VERIFY_IDLE) & (|arming)) | !rst_n;
+
+    acton_clock_gate u_arming_gate (
+      .clk         (clk),
+      .enable      (arming_enable),
+      .test_enable (scan_en),
+      .gated_clk   (arming_clk)
+    );
+
+    always_ff @(posedge arming_clk) begin
       if (!rst_n) begin
         arming <= '0;
       end else begin
@@ -1338,32 +1386,70 @@ module acton_channels #(
     assign wrap_request = (wrap_client | release_wrap_busy) & (table_state == TABLE_IDLE);
     assign wrap_channel = wrap_client ? intake_number : release_wrap_owner;
 
+    // Gate the pointers in groups of eight channels
+    // A valid second release stage stands in for the release, whose checks
+    // come late.
+    logic [7:0] tail_clk;
+    logic [7:0] release_clk;
+
+    for (genvar g = 0; g < 8; g++) begin : g_pointer_gate
+      logic tail_enable;
+      logic release_enable;
+
+      assign tail_enable = (enable_done & (config_channel[5:3] == 3'(g)))
+                         | ((intake_step | intake_wrap) & (intake_number[5:3] == 3'(g)))
+                         | !rst_n;
+      assign release_enable = (enable_done & (config_channel[5:3] == 3'(g)))
+                            | (stage_two_valid & (stage_two_channel[5:3] == 3'(g)))
+                            | (release_wrap_done & (release_wrap_owner[5:3] == 3'(g)))
+                            | !rst_n;
+
+      acton_clock_gate u_tail_gate (
+        .clk         (clk),
+        .enable      (tail_enable),
+        .test_enable (scan_en),
+        .gated_clk   (tail_clk[g])
+      );
+
+      acton_clock_gate u_release_gate (
+        .clk         (clk),
+        .enable      (release_enable),
+        .test_enable (scan_en),
+        .gated_clk   (release_clk[g])
+      );
+    end
+
     // Move the pointers
     for (genvar c = 0; c < 64; c++) begin : g_channel
-      logic intake_here;
-      logic release_here;
+      logic       intake_here;
+      logic       release_here;
+      logic [7:0] tail_stored;
+      logic [7:0] release_stored;
 
       assign intake_here = (intake_step | intake_wrap) & (intake_number == 6'(c));
       assign release_here = (release_now & !result_end & (stage_two_channel == 6'(c)))
                           | (release_wrap_done & (release_wrap_owner == 6'(c)));
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge tail_clk[c / 8]) begin
         if (enable_done & (config_channel == 6'(c))) begin
-          tail[c] <= new_base;
+          tail_stored <= new_base;
         end else if (intake_here) begin
-          tail[c] <= intake_next;
+          tail_stored <= intake_next;
         end
       end
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge release_clk[c / 8]) begin
         if (enable_done & (config_channel == 6'(c))) begin
-          release_slot[c] <= new_base;
+          release_stored <= new_base;
         end else if (release_here & release_wrap_done) begin
-          release_slot[c] <= read_base;
+          release_stored <= read_base;
         end else if (release_here) begin
-          release_slot[c] <= stage_two_slot + 8'd1;
+          release_stored <= stage_two_slot + 8'd1;
         end
       end
+
+      assign tail[c] = tail_stored;
+      assign release_slot[c] = release_stored;
 
       // A release and an intake together leave the fill unchanged, so never full
       always_ff @(posedge clk) begin

@@ -373,6 +373,7 @@ module acton_mce #(
   acton_regs u_regs (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .core_ready        (core_ready),
     .hclk              (hclk),
     .ahb_hresetn       (ahb_hresetn),

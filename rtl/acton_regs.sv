@@ -3,6 +3,7 @@
 module acton_regs (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        core_ready,
 
   input  logic        hclk,
@@ -124,6 +125,7 @@ module acton_regs (
   acton_regs_core u_core (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .core_ready        (core_ready),
     .request_sync      (request_sync),
     .request_index     (request_index),

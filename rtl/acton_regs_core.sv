@@ -3,6 +3,7 @@
 module acton_regs_core (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        core_ready,
 
   input  logic        request_sync,
@@ -177,7 +178,20 @@ module acton_regs_core (
   assign register_write = (access == EXECUTE) & access_write;
   assign write_mask = register_write ? access_wdata : 32'd0;
 
-  always_ff @(posedge clk) begin
+  // Clock the configuration registers only on a register write
+  logic config_clk;
+  logic config_enable;
+
+  assign config_enable = register_write | !rst_n;
+
+  acton_clock_gate u_config_gate (
+    .clk         (clk),
+    .enable      (config_enable),
+    .test_enable (scan_en),
+    .gated_clk   (config_clk)
+  );
+
+  always_ff @(posedge config_clk) begin
     if (!rst_n) begin
       h2n_base <= '0;
       n2h_base <= '0;
@@ -214,13 +228,32 @@ module acton_regs_core (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       irq_status <= 5'd0;
-      armed_channels <= 64'd0;
       irq_level <= 1'b0;
     end else begin
       irq_status <= (irq_status & ~((access_index == IRQ_STATUS) ? write_mask[4:0] : 5'd0)) | irq_set;
+      irq_level <= |(irq_status & irq_enable);
+    end
+  end
+
+  // Clock the armed bits only when one is set or cleared
+  logic armed_clk;
+  logic armed_enable;
+
+  assign armed_enable = armed_valid | register_write | !rst_n;
+
+  acton_clock_gate u_armed_gate (
+    .clk         (clk),
+    .enable      (armed_enable),
+    .test_enable (scan_en),
+    .gated_clk   (armed_clk)
+  );
+
+  always_ff @(posedge armed_clk) begin
+    if (!rst_n) begin
+      armed_channels <= 64'd0;
+    end else begin
       armed_channels[31:0] <= (armed_channels[31:0] & ~((access_index == ARMED_LO) ? write_mask : 32'd0)) | armed_set[31:0];
       armed_channels[63:32] <= (armed_channels[63:32] & ~((access_index == ARMED_HI) ? write_mask : 32'd0)) | armed_set[63:32];
-      irq_level <= |(irq_status & irq_enable);
     end
   end
 

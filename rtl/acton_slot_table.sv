@@ -171,6 +171,49 @@ module acton_slot_table #(
     end
   end
 
+  // Gate the slot states in groups of sixteen
+  // A decision follows the snoop that this table registers, so snoop_valid_e2
+  // stands in for decision_valid, which comes late out of the tracker's match.
+  logic [15:0] state_clk;
+
+  for (genvar g = 0; g < 16; g++) begin : g_state_gate
+    logic enable;
+
+    assign enable = (snoop_valid_e2 & (decision_slot[7:4] == 4'(g)))
+                  | (complete_valid & (complete_slot[7:4] == 4'(g)))
+                  | (event_valid & (event_slot[7:4] == 4'(g)))
+                  | (finish_valid & (finish_slot[7:4] == 4'(g)))
+                  | (housekeeping_valid & (housekeeping_slot[7:4] == 4'(g)))
+                  | !rst_n;
+
+    acton_clock_gate u_state_gate (
+      .clk         (clk),
+      .enable      (enable),
+      .test_enable (scan_en),
+      .gated_clk   (state_clk[g])
+    );
+  end
+
+  // Gate the ring ends and the channel map by the configuration walk
+  // The N2H map shares its gates with the ring ends, sixteen slots each.
+  localparam int CONFIG_GROUP = H2N ? 64 : 16;
+  localparam int CONFIG_GATES = 256 / CONFIG_GROUP;
+
+  logic [CONFIG_GATES-1:0] config_clk;
+
+  for (genvar g = 0; g < CONFIG_GATES; g++) begin : g_config_gate
+    logic enable;
+
+    assign enable = (config_valid & (int'(config_slot) / CONFIG_GROUP == g)) | !rst_n;
+
+    acton_clock_gate u_config_gate (
+      .clk         (clk),
+      .enable      (enable),
+      .test_enable (scan_en),
+      .gated_clk   (config_clk[g])
+    );
+  end
+
   // Update every slot state
   // Completion and NIC events never meet on one slot, so the late
   // completion is placed just below the decision.
@@ -205,7 +248,7 @@ module acton_slot_table #(
 
     logic [STATE_BITS-1:0] stored;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge state_clk[s / 16]) begin
       if (!rst_n) begin
         stored <= STATE_BITS'(IDLE);
       end else if (decision_hit) begin
@@ -219,11 +262,15 @@ module acton_slot_table #(
 
     assign state[s] = 4'(stored);
 
-    always_ff @(posedge clk) begin
+    logic end_stored;
+
+    always_ff @(posedge config_clk[s / CONFIG_GROUP]) begin
       if (config_take & (config_slot == 8'(s))) begin
-        ring_end[s] <= config_end;
+        end_stored <= config_end;
       end
     end
+
+    assign ring_end[s] = end_stored;
 
     assign full[s] = H2N & state[s][3];
 
@@ -375,11 +422,15 @@ module acton_slot_table #(
     logic [5:0] channel_map [256];
 
     for (genvar s = 0; s < 256; s++) begin : g_map_slot
-      always_ff @(posedge clk) begin
+      logic [5:0] map_stored;
+
+      always_ff @(posedge config_clk[s / CONFIG_GROUP]) begin
         if (config_take & (config_slot == 8'(s))) begin
-          channel_map[s] <= config_channel;
+          map_stored <= config_channel;
         end
       end
+
+      assign channel_map[s] = map_stored;
     end
     assign record_channel = channel_map[record_pending_slot];
   end

@@ -19,9 +19,17 @@ for tool in sby yosys yosys-smtbmc yices-smt2 python3 bc; do
 done
 
 # Stage the sources
-cp "$root/rtl/acton_clock_gate.sv" "$root/rtl/sim/ICGx1_ASAP7_75t_R.sv" "$root/rtl/sim/fakeram7_64x28.sv" \
+cp "$root/rtl/acton_clock_gate.sv" "$root/rtl/sim/fakeram7_64x28.sv" \
   "$root/rtl/acton_sram_64x28.sv" "$root/rtl/acton_sram_port.sv" "$root/rtl/acton_channels.sv" \
   "$here/harness.sv" "$here/delivery_reset.sby" "$src/"
+
+# Hold every clock gate open
+# The solver takes one clock for every register and rejects a gated one.
+# Every register gate of the unit keeps its hold multiplexers, and the SRAM
+# wrappers are black boxes here, so the open gate changes no state. The
+# gating itself is checked by the bench and by the cycle comparison against
+# release 1.1, not by this proof.
+cp "$root/tests/formal/clock_gate_open.sv" "$src/ICGx1_ASAP7_75t_R.sv"
 
 # Write the bad case, in which the H2N lookup register loses its reset
 if ! python3 - "$root/rtl/acton_channels.sv" "$src/acton_channels_unreset.sv" <<'PYTHON'

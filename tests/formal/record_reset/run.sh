@@ -19,9 +19,17 @@ for tool in sby yosys yosys-smtbmc yices-smt2 python3 bc; do
 done
 
 # Stage the sources
-cp "$root/rtl/acton_sync.sv" "$root/rtl/acton_clock_gate.sv" "$root/rtl/sim/ICGx1_ASAP7_75t_R.sv" \
+cp "$root/rtl/acton_sync.sv" "$root/rtl/acton_clock_gate.sv" \
   "$root/rtl/sim/fakeram7_256x34.sv" "$root/rtl/acton_sram_256x34.sv" "$root/rtl/acton_sram_port.sv" \
   "$root/rtl/acton_slot_table.sv" "$here/harness.sv" "$here/record_reset.sby" "$src/"
+
+# Hold every clock gate open
+# The solver takes one clock for every register and rejects a gated one.
+# Every register gate of the unit keeps its hold multiplexers, and the SRAM
+# wrappers are black boxes here, so the open gate changes no state. The
+# gating itself is checked by the bench and by the cycle comparison against
+# release 1.1, not by this proof.
+cp "$root/tests/formal/clock_gate_open.sv" "$src/ICGx1_ASAP7_75t_R.sv"
 
 # Write the mutant from the RTL
 # The mutant holds rst_n at 1 in the logic of record_issued only, as the
