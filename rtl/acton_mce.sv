@@ -344,6 +344,7 @@ module acton_mce #(
   acton_nic_port u_nic (
     .clk                   (clk),
     .rst_n                 (core_rst_n),
+    .scan_en               (scan_en),
     .core_ready            (core_ready),
     .nic_tx_valid          (nic_tx_valid),
     .nic_tx_ready          (nic_tx_ready),
@@ -480,6 +481,7 @@ module acton_mce #(
   ) u_tracker (
     .clk                         (clk),
     .rst_n                       (core_rst_n),
+    .scan_en                     (scan_en),
     .window_base_h2n             (h2n_window_base),
     .window_base_n2h             (n2h_window_base),
     .snoop_valid                 (snoop_valid),

@@ -5,6 +5,7 @@ module acton_tracker #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // Window bases are aligned to 256 lines, so bits 7:0 read as zero.
   /* verilator lint_off UNUSEDSIGNAL */
@@ -142,6 +143,7 @@ module acton_tracker #(
   localparam logic [1:0] RSP_I_FWD  = 2'd1;
 
   localparam int INDEX_WIDTH = $clog2(ENTRIES);
+  localparam int FIELD_GATES = (ENTRIES + 1) / 2;
 
   // Entry registers
   logic [2:0]  entry_state [ENTRIES];
@@ -153,6 +155,12 @@ module acton_tracker #(
   logic        entry_retried [ENTRIES];
   logic [3:0]  entry_backoff [ENTRIES];
   logic        older [ENTRIES][ENTRIES];
+
+  // Leave the gated clocks out of the simulator's trace, whose build stops
+  // with an internal error when it holds them
+  /* verilator tracing_off */
+  logic [FIELD_GATES-1:0] field_clk;
+  /* verilator tracing_on */
 
   // Entries allocated in the last cycle
   logic [ENTRIES-1:0] aged_low;
@@ -709,7 +717,9 @@ module acton_tracker #(
   // Entry updates
 
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
-    logic issue_here;
+    logic        issue_here;
+    logic [7:0]  field_slot;
+    logic [33:0] field_addr;
 
     assign issue_here = stage_load & oldest_ready[i];
 
@@ -752,20 +762,30 @@ module acton_tracker #(
     always_ff @(posedge clk) begin
       if (aged_low[i]) begin
         entry_kind[i] <= KIND_FILL;
-        entry_slot[i] <= allocated_low_slot;
-        entry_addr[i] <= {window_base_h2n[33:8], allocated_low_slot};
       end else if (aged_high[i]) begin
         entry_kind[i] <= allocated_high_kind;
-        entry_slot[i] <= allocated_high_slot;
-        if (allocated_high_kind == KIND_PUB) begin
-          entry_addr[i] <= {window_base_n2h[33:8], allocated_high_slot};
-        end else begin
-          entry_addr[i] <= {window_base_h2n[33:8], allocated_high_slot};
-        end
       end else if (data_reuse[i]) begin
         entry_kind[i] <= KIND_FILL;
       end
     end
+
+    // Write the line and slot under the pair's gate
+    always_ff @(posedge field_clk[i / 2]) begin
+      if (aged_low[i]) begin
+        field_slot <= allocated_low_slot;
+        field_addr <= {window_base_h2n[33:8], allocated_low_slot};
+      end else if (aged_high[i]) begin
+        field_slot <= allocated_high_slot;
+        if (allocated_high_kind == KIND_PUB) begin
+          field_addr <= {window_base_n2h[33:8], allocated_high_slot};
+        end else begin
+          field_addr <= {window_base_h2n[33:8], allocated_high_slot};
+        end
+      end
+    end
+
+    assign entry_slot[i] = field_slot;
+    assign entry_addr[i] = field_addr;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -807,6 +827,26 @@ module acton_tracker #(
     allocated_low_slot <= match_slot;
     allocated_high_kind <= second_kind;
     allocated_high_slot <= second_slot;
+  end
+
+  // Gate the line and slot fields of each pair of entries
+  // aged_low and aged_high are the registered selects of the entries written
+  // at the next edge, so the match and pick logic stay clear of the gates.
+  for (genvar p = 0; p < FIELD_GATES; p++) begin : g_field_gate
+    localparam int LAST = (2 * p + 1 < ENTRIES) ? 2 * p + 1 : 2 * p;
+
+    logic field_enable;
+
+    assign field_enable = aged_low[2 * p] | aged_high[2 * p] | aged_low[LAST] | aged_high[LAST] | ~rst_n;
+
+    /* verilator tracing_off */
+    acton_clock_gate u_field_gate (
+      .clk         (clk),
+      .enable      (field_enable),
+      .test_enable (scan_en),
+      .gated_clk   (field_clk[p])
+    );
+    /* verilator tracing_on */
   end
 
   for (genvar i = 0; i < ENTRIES; i++) begin : g_age_row
@@ -905,10 +945,38 @@ module acton_tracker #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (queue_push) begin
-      queue_slot[queue_tail] <= match_slot;
-      queue_tag[queue_tail] <= match_tag;
+  // Gate the queue four entries at a time
+  // A group's gate is open while the tail points into it, which the push
+  // needs, so the decision logic stays clear of the gates.
+  for (genvar g = 0; g < QUEUE_DEPTH / 4; g++) begin : g_queue_group
+    logic queue_enable;
+
+    assign queue_enable = (queue_tail[3:2] == 2'(g)) | ~rst_n;
+
+    /* verilator tracing_off */
+    logic queue_clk;
+
+    acton_clock_gate u_queue_gate (
+      .clk         (clk),
+      .enable      (queue_enable),
+      .test_enable (scan_en),
+      .gated_clk   (queue_clk)
+    );
+    /* verilator tracing_on */
+
+    for (genvar j = 4 * g; j < 4 * g + 4; j++) begin : g_queue_entry
+      logic [7:0] slot;
+      logic [7:0] tag;
+
+      always_ff @(posedge queue_clk) begin
+        if (queue_push && (queue_tail == 4'(j))) begin
+          slot <= match_slot;
+          tag <= match_tag;
+        end
+      end
+
+      assign queue_slot[j] = slot;
+      assign queue_tag[j] = tag;
     end
   end
 
