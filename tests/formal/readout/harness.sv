@@ -42,6 +42,7 @@ module harness (
   ) u_tracker (
     .clk                         (clk),
     .rst_n                       (rst_n),
+    .scan_en                     (1'b0),
     .window_base_h2n             (window_base_h2n),
     .window_base_n2h             (window_base_n2h),
     .snoop_valid                 (snoop_valid),
