@@ -6,11 +6,13 @@ CHECK_LAYOUT_ENV = DESIGN=$(LAYOUT_DESIGN) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=
 
 .PHONY: checks checks-bad check-vt check-vt-bad check-clock-tree check-clock-tree-bad \
   check-reset-rtl check-reset-rtl-bad check-reset-netlist check-reset-netlist-bad \
-  check-scan-shift check-scan-shift-bad check-sram-power check-sram-power-bad check-signoff-status
+  check-scan-shift check-scan-shift-bad check-sram-power check-sram-power-bad check-signoff-status \
+  check-cycle-equal check-cycle-equal-bad
 
-checks: check-vt check-clock-tree check-reset-rtl check-reset-netlist check-scan-shift check-floorplan-final
+checks: check-vt check-clock-tree check-reset-rtl check-reset-netlist check-scan-shift check-floorplan-final \
+  check-cycle-equal
 checks-bad: check-vt-bad check-clock-tree-bad check-reset-rtl-bad check-reset-netlist-bad check-scan-shift-bad \
-  check-sram-power-bad
+  check-sram-power-bad check-cycle-equal-bad
 
 # Run a check that must fail on a bad case, and for the stated reason
 # $(1) case, $(2) command, $(3) log name, $(4) text the failure must print
@@ -127,3 +129,15 @@ check-signoff-status:
 	$(call expect_failure,$(SIGNOFF_STATUS_CASES)/open,$(SIGNOFF_STATUS) $(SIGNOFF_STATUS_CASES)/open func=0 shift=0,signoff_status_open,not signed off: the verdict is not SIGNOFF PASS)
 	$(call expect_failure,$(SIGNOFF_STATUS_CASES)/fail,$(SIGNOFF_STATUS) $(SIGNOFF_STATUS_CASES)/fail func=0 shift=1,signoff_status_fail,not signed off: the verdict is not SIGNOFF PASS)
 	$(call expect_failure,$(SIGNOFF_STATUS_CASES)/missing,$(SIGNOFF_STATUS) $(SIGNOFF_STATUS_CASES)/missing func=0 shift=0,signoff_status_missing,no verdict line)
+
+# Ports of every bench test against release 1.1, cycle by cycle
+# The clock gates of release 1.2 must leave every port as it was.
+CYCLE_REFERENCE ?= b894c05
+
+check-cycle-equal: $(RTL) $(RTL_SIM) $(BENCH)
+	tests/cycle_equal/run.sh $(CYCLE_REFERENCE) $(CHECKS_DIR)/cycle_equal
+
+# The NIC transmit gate held shut must show at the ports
+check-cycle-equal-bad:
+	$(call expect_failure,tests/cases/cycle_equal_gate_shut.patch,CANDIDATE_PATCH=tests/cases/cycle_equal_gate_shut.patch \
+	  tests/cycle_equal/run.sh $(CYCLE_REFERENCE) $(CHECKS_DIR)/cycle_equal_bad workload,cycle_equal_bad,DIFFER nic_tx_data)

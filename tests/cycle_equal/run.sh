@@ -48,6 +48,18 @@ if ! git archive "$reference" rtl | tar -x -C "$build/reference_rtl"; then
   echo "FAIL: commit $reference has no rtl"; exit 1
 fi
 
+# Candidate RTL from the working tree, or a patched copy of it for a bad case
+candidate_rtl=rtl
+if [ -n "${CANDIDATE_PATCH:-}" ]; then
+  rm -rf "$build/candidate_rtl"
+  cp -r rtl "$build/candidate_rtl"
+  if ! patch -s -d "$build/candidate_rtl" -p1 < "$CANDIDATE_PATCH"; then
+    echo "FAIL: $CANDIDATE_PATCH does not apply"; exit 1
+  fi
+  candidate_rtl=$build/candidate_rtl
+  echo "candidate: rtl with $CANDIDATE_PATCH"
+fi
+
 build_bench() {
   local name=$1 rtl=$2
   if ! verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
@@ -57,7 +69,7 @@ build_bench() {
   fi
 }
 build_bench reference "$build/reference_rtl/rtl" &
-build_bench candidate rtl &
+build_bench candidate "$candidate_rtl" &
 wait
 for name in reference candidate; do
   [ -x "$build/$name/tb" ] || { echo "FAIL: no $name bench"; exit 1; }
