@@ -344,7 +344,6 @@ module acton_mce #(
   acton_nic_port u_nic (
     .clk                   (clk),
     .rst_n                 (core_rst_n),
-    .scan_en               (scan_en),
     .core_ready            (core_ready),
     .nic_tx_valid          (nic_tx_valid),
     .nic_tx_ready          (nic_tx_ready),

@@ -3,7 +3,6 @@
 module acton_nic_port (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         scan_en,
   input  logic         core_ready,
 
   output logic         nic_tx_valid,
@@ -36,20 +35,12 @@ module acton_nic_port (
   input  logic [5:0]   credit_channel
 );
 
-  // Gated groups of 104 flops or fewer
-  localparam int SLICE_WIDTH = 104;
-  localparam int SLICES = 5;
-
   logic         active;
 
   logic         skid_valid;
   logic [518:0] skid_message;
-  logic [518:0] tx_message;
-  logic [518:0] msg_message;
   logic         message_taken;
   logic         output_free;
-  logic         tx_enable;
-  logic         skid_enable;
 
   logic         rx_valid_q;
   logic         rx_ready_q;
@@ -67,8 +58,6 @@ module acton_nic_port (
   logic         rx_consume;
   logic         rx_push;
   logic         rx_pop;
-  logic [517:0] rx_message;
-  logic [1:0]   rx_enable;
 
   // Register core ready
   always_ff @(posedge clk) begin
@@ -101,77 +90,25 @@ module acton_nic_port (
     end
   end
 
-  assign msg_message = {msg_poison, msg_channel, msg_data};
-
-  // Open the message gates from registers only
-  // The output gates open for any waiting message and the skid gates whenever
-  // a message meets a full output, because nic_tx_ready may not reach a gate.
-  // The loads keep their hold terms, which still pick the loading edges.
-  assign tx_enable = skid_valid | msg_valid | ~rst_n;
-  assign skid_enable = (msg_valid & nic_tx_valid & ~skid_valid) | ~rst_n;
-
-  for (genvar k = 0; k < SLICES; k++) begin : g_tx_slice
-    localparam int LOW = k * SLICE_WIDTH;
-    localparam int HIGH = (k == SLICES - 1) ? 518 : LOW + SLICE_WIDTH - 1;
-
-    logic [HIGH:LOW] tx_part;
-    logic [HIGH:LOW] skid_part;
-
-    // Leave the gates and their clocks out of the simulator's trace, whose
-    // build stops with an internal error when it holds them
-    /* verilator tracing_off */
-    logic tx_clk;
-    logic skid_clk;
-
-    acton_clock_gate u_tx_gate (
-      .clk         (clk),
-      .enable      (tx_enable),
-      .test_enable (scan_en),
-      .gated_clk   (tx_clk)
-    );
-
-    acton_clock_gate u_skid_gate (
-      .clk         (clk),
-      .enable      (skid_enable),
-      .test_enable (scan_en),
-      .gated_clk   (skid_clk)
-    );
-    /* verilator tracing_on */
-
-    always_ff @(posedge tx_clk) begin
-      if (output_free && skid_valid) begin
-        tx_part <= skid_message[HIGH:LOW];
-      end else if (output_free && message_taken) begin
-        tx_part <= msg_message[HIGH:LOW];
-      end
+  always_ff @(posedge clk) begin
+    if (output_free && skid_valid) begin
+      {nic_tx_poison, nic_tx_channel, nic_tx_data} <= skid_message;
+    end else if (output_free && message_taken) begin
+      {nic_tx_poison, nic_tx_channel, nic_tx_data} <= {msg_poison, msg_channel, msg_data};
     end
-
-    always_ff @(posedge skid_clk) begin
-      if (message_taken && !output_free) begin
-        skid_part <= msg_message[HIGH:LOW];
-      end
-    end
-
-    assign tx_message[HIGH:LOW] = tx_part;
-    assign skid_message[HIGH:LOW] = skid_part;
   end
 
-  assign {nic_tx_poison, nic_tx_channel, nic_tx_data} = tx_message;
+  always_ff @(posedge clk) begin
+    if (message_taken && !output_free) begin
+      skid_message <= {msg_poison, msg_channel, msg_data};
+    end
+  end
 
   // Register the NIC inputs
   always_ff @(posedge clk) begin
+    rx_valid_q <= nic_rx_valid;
     rx_channel_q <= nic_rx_channel;
     rx_data_q <= nic_rx_data;
-  end
-
-  // Reset the input valid, since the buffer gates read it. Only the cycle after a
-  // reset edge sees the change, and rx_ready_q is low in that cycle.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      rx_valid_q <= 1'b0;
-    end else begin
-      rx_valid_q <= nic_rx_valid;
-    end
   end
 
   // Delay ready with the inputs
@@ -215,40 +152,9 @@ module acton_nic_port (
     end
   end
 
-  assign rx_message = {rx_channel_q, rx_data_q};
-
-  // Open an entry's gates for any message taken while the entry is next
-  for (genvar e = 0; e < 2; e++) begin : g_rx_entry
-    logic write_entry;
-
-    assign write_entry = rx_push & ((rx_head ^ rx_count[0]) == 1'(e));
-    assign rx_enable[e] = (rx_taken & ((rx_head ^ rx_count[0]) == 1'(e))) | ~rst_n;
-
-    for (genvar k = 0; k < SLICES; k++) begin : g_rx_slice
-      localparam int LOW = k * SLICE_WIDTH;
-      localparam int HIGH = (k == SLICES - 1) ? 517 : LOW + SLICE_WIDTH - 1;
-
-      logic [HIGH:LOW] rx_part;
-
-      // Leave the gate out of the trace
-      /* verilator tracing_off */
-      logic rx_clk;
-
-      acton_clock_gate u_rx_gate (
-        .clk         (clk),
-        .enable      (rx_enable[e]),
-        .test_enable (scan_en),
-        .gated_clk   (rx_clk)
-      );
-      /* verilator tracing_on */
-
-      always_ff @(posedge rx_clk) begin
-        if (write_entry) begin
-          rx_part <= rx_message[HIGH:LOW];
-        end
-      end
-
-      assign rx_buffer[e][HIGH:LOW] = rx_part;
+  always_ff @(posedge clk) begin
+    if (rx_push) begin
+      rx_buffer[rx_head ^ rx_count[0]] <= {rx_channel_q, rx_data_q};
     end
   end
 

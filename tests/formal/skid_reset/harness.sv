@@ -3,7 +3,6 @@
 module harness (
   input logic         clk,
   input logic         rst_n,
-  input logic         scan_en,
   input logic         core_ready,
 
   input logic         nic_tx_ready,
@@ -55,7 +54,6 @@ module harness (
   acton_nic_port u_design (
     .clk                   (clk),
     .rst_n                 (core_rst_n),
-    .scan_en               (scan_en),
     .core_ready            (core_ready),
     .nic_tx_valid          (tx_valid[0]),
     .nic_tx_ready          (nic_tx_ready),
@@ -85,7 +83,6 @@ module harness (
   acton_nic_port_mutant u_mutant (
     .clk                   (clk),
     .rst_n                 (core_rst_n),
-    .scan_en               (scan_en),
     .core_ready            (core_ready),
     .nic_tx_valid          (tx_valid[1]),
     .nic_tx_ready          (nic_tx_ready),
@@ -120,8 +117,6 @@ module harness (
   end
 
   // Start both copies from one state, with rst_n low at the first edge
-  // The clock starts low, so that the gate latches of both copies take their
-  // enables from that state before the first edge.
   logic started;
 
   initial begin
@@ -135,7 +130,6 @@ module harness (
   always_comb begin
     if (!started) begin
       assume (!rst_n);
-      assume (!clk);
       assume (u_design.active == u_mutant.active);
       assume (u_design.skid_valid == u_mutant.skid_valid);
       assume (u_design.skid_message == u_mutant.skid_message);

@@ -19,14 +19,12 @@ for tool in sby yosys yosys-smtbmc yices-smt2 python3 bc; do
 done
 
 # Stage the sources
-cp "$root/rtl/acton_sync.sv" "$root/rtl/acton_clock_gate.sv" "$root/rtl/sim/ICGx1_ASAP7_75t_R.sv" \
-  "$root/rtl/acton_nic_port.sv" "$here/harness.sv" "$here/skid_reset.sby" "$src/"
+cp "$root/rtl/acton_sync.sv" "$root/rtl/acton_nic_port.sv" "$here/harness.sv" "$here/skid_reset.sby" "$src/"
 
-# Write the mutant and the bad cases from the RTL
+# Write the mutant and the bad case from the RTL
 # The mutant holds rst_n at 1 in the logic of skid_valid only, as the
-# sign-off command's mutant does. One bad case also loses the reset of
-# nic_tx_valid, and the other shuts the output gates after reset, which the
-# proof must see through its model of the gated clocks.
+# sign-off command's mutant does. The bad case also loses the reset of
+# nic_tx_valid.
 if ! python3 - "$root/rtl/acton_nic_port.sv" "$src" <<'PYTHON'
 import sys
 
@@ -44,11 +42,8 @@ block = """  always_ff @(posedge clk) begin
     end
   end
 """
-gate = "  assign tx_enable = skid_valid | msg_valid | ~rst_n;\n"
 if text.count(block) != 1 or text.count("module acton_nic_port (") != 1:
     sys.exit("the skid_valid register block is not in rtl/acton_nic_port.sv as expected")
-if text.count(gate) != 1:
-    sys.exit("the output gate enable is not in rtl/acton_nic_port.sv as expected")
 
 
 def split(valid_reset):
@@ -77,11 +72,6 @@ for name, valid_reset in (("mutant", "rst_n"), ("unreset", "1'b1")):
                                                               "module acton_nic_port_mutant (")
     with open(f"{folder}/acton_nic_port_{name}.sv", "w") as handle:
         handle.write(mutated)
-
-shut = text.replace(gate, "  assign tx_enable = ~rst_n;\n").replace("module acton_nic_port (",
-                                                                    "module acton_nic_port_mutant (")
-with open(f"{folder}/acton_nic_port_shut.sv", "w") as handle:
-    handle.write(shut)
 PYTHON
 then
   echo "FAIL: the mutant could not be written"
@@ -171,7 +161,7 @@ if [ "$cases" = all ]; then
 fi
 
 # Refute the bad cases, which the ports must tell apart
-for task in one_stage tx_valid_unreset tx_gate_shut; do
+for task in one_stage tx_valid_unreset; do
   run_task "$task"
   if [ "$status" != FAIL ]; then
     echo "FAIL: $task ended in $status, not in a counterexample"
