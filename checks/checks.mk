@@ -137,7 +137,7 @@ CYCLE_REFERENCE ?= b894c05
 check-cycle-equal: $(RTL) $(RTL_SIM) $(BENCH)
 	tests/cycle_equal/run.sh $(CYCLE_REFERENCE) $(CHECKS_DIR)/cycle_equal
 
-# The NIC transmit gate held shut must show at the ports
+# The slot stores' capture gates held shut must show at the ports
 check-cycle-equal-bad:
 	$(call expect_failure,tests/cases/cycle_equal_gate_shut.patch,CANDIDATE_PATCH=tests/cases/cycle_equal_gate_shut.patch \
 	  tests/cycle_equal/run.sh $(CYCLE_REFERENCE) $(CHECKS_DIR)/cycle_equal_bad workload,cycle_equal_bad,DIFFER nic_tx_data)
