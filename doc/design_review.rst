@@ -292,3 +292,62 @@ the core a second reset edge. Both stay listed as survivors.
        bench run with assertions on, sign-off equivalence and mutants
      - passes (bench, models, and sign-off equivalence and mutants in run
        signoff-5)
+   * - G1
+     - One gate over H2N slots 0 to 7 (32 flops of slot state) with the
+       hold multiplexers removed: the snoop decision writes slot 3, the gate
+       opens, and slots 0 to 7 all load slot 3's new state. The next
+       ``SnpInv`` to armed slot 5 is answered as if the slot were full.
+     - serious
+     - Two kinds of group. Hold multiplexers are removed only where every
+       flop under the gate loads on every enabled edge (the slot stores'
+       entries, capture and response registers). Slot state, ring ends,
+       the channel map, the channel pointers and the tracker's entry fields
+       are gated by the OR of their write selects, and every entry keeps
+       its hold multiplexer.
+     - ``test=workload``, ``test=races``, ``test=rings`` and every other
+       bench run; ``make check-cycle-equal`` (every port of the 12 bench
+       runs equal to release 1.1 at every edge); mutants
+     - passes on the RTL of commit f0fa0eb: bench 12 of 12, cycle comparison 12 of 12; sign-off of release 1.2 under way (runs signoff-6, release-3)
+   * - G2
+     - Every enable ORed with the core's synchronized reset reaches the
+       ``hclk`` banks: a new unsynchronized crossing, and a fabric reset alone
+       leaves ``hrdata`` with its last value.
+     - serious
+     - Each enable takes the reset of its own domain and no signal of the
+       other. Every gated bank of release 1.2 is a ``clk`` bank, so every
+       enable takes the core reset, and no fabric bank is gated.
+     - sign-off crossings (three, as in release 1.1); ``test=fabric_reset``,
+       ``test=core_reset``; ``make check-reset-rtl check-reset-netlist``
+     - passes on the RTL of commit f0fa0eb: bench, ``make check-reset-rtl``; sign-off crossings under way (run signoff-6)
+   * - G3
+     - A gated configuration register without hold multiplexers, enable
+       stuck at one: the next write to another register overwrites it, which
+       the plan had said no output would show.
+     - minor
+     - Only gates that keep their hold multiplexers have invisible
+       stuck-at-one enables. The configuration registers keep theirs. Where
+       the hold multiplexers are removed, the bench must catch both stuck
+       values, and a survivor there is listed.
+     - mutants with the locked bench
+     - mutants 29 of 30 and 16 of 20 in a CI dry run of commit 222f8ba; survivor 98, a stuck write select of the channel map, is listed in the README
+   * - G4
+     - Tracker entries gated by "entry busy or being allocated": 35 of 40
+       entries are busy at full rate, so each gate seldom closes.
+     - minor
+     - Only the line address and slot, which are written at allocation, are
+       gated, two entries a gate, by ``aged_low`` and ``aged_high``, the
+       registered one-hot selects of the allocation write. State, held snoop
+       and the age matrix stay enable flops.
+     - power report by unit before and after (run gating-1, trial 3)
+     - tracker flops 4.65 mW in release 1.1, 2.61 mW in trial 3 (run gating-1)
+   * - G5
+     - Rewriting the NIC transmit skid as a load-in-place buffer puts a 2:1
+       multiplexer between the entries and ``nic_tx_data``.
+     - minor
+     - No buffer was rewritten, and no NIC bank is gated in release 1.2.
+       Every port keeps its own register at the edge. Entry 0 of the link's
+       transmit data buffer, which drives ``lnk_tx_dat_data``, is gated and
+       drives the pins directly.
+     - port budget timing and port-register skew (sign-off clocks group);
+       ``make check-floorplan``
+     - port skew under way (run signoff-6)

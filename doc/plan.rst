@@ -1087,8 +1087,168 @@ stable while the request or the acknowledge is high, so they need no
 synchronizer. ``rst_n`` enters through a synchronizer of its own.
 
 Every macro wrapper gates the macro's clock with its chip enable, because the
-macro's clock pin alone draws 2.7 pJ a cycle in its Liberty model. These are
-the only clock gates in the RTL, and ``scan_en`` is the test enable of each.
+macro's clock pin alone draws 2.7 pJ a cycle in its Liberty model, and from
+release 1.2 the wide register banks that hold their value in most cycles are
+gated too (next section). ``scan_en`` is the test enable of every gate.
+
+Clock gating
+------------
+
+Release 1.1 spent 27.6 mW in flops and 11.3 mW in the clock tree of its
+48.5 mW of logic power at TT (run release-2), because 20,145 of its 22,255
+flops are enable flops, each a scan flop with a hold multiplexer, clocked in
+every cycle. Release 1.2 gates the clock of the banks that load far less than
+once a cycle and keeps the cycle behaviour of release 1.1 exactly. Each gate
+is an ``acton_clock_gate`` in the RTL over a group of 48 to 119 flops, so that
+it is placed with its flops. Two kinds of group are used:
+
+- Kind A, a group whose flops all load on every enabled edge (a slot-store
+  entry, capture or response register). Its enable is the load condition,
+  and its hold multiplexers are removed.
+- Kind B, a group of entries written one at a time, or a group whose exact
+  load takes a pin. Its enable is the OR of the entries' write selects or a
+  registered superset of the load, and every entry keeps its hold
+  multiplexer, because without it one entry's write would load the whole
+  group.
+
+Every enable is ORed with the core reset, so that a gated register with a
+reset sees its reset edge. All gated banks are clocked by ``clk``, and no
+enable takes a signal from the ``hclk`` domain, so the three crossings stay
+the only ones. No fabric bank is gated: each is under 32 flops or loads from
+the AHB pins. A gate's latch takes its enable at the edge at the gate, which
+arrives 40 to 70 ps ahead of the edge at its flops, so every enable comes from
+registers through a few gates, and the tracker's match and pick drive none.
+A tracker entry's line address and slot are gated by ``aged_low`` and
+``aged_high``, the registered one-hot selects of the entry's allocation
+write, and its state and held snoop stay ungated. No enable reads a register
+without reset.
+
+The load rates below are the share of workload cycles after which a
+register changed in release 1.1, a lower bound on its loads, measured by
+``tests/activity/run.sh b894c05`` (run gating-1, 21,107 ns). The mean is
+over entries, and the last column gives how often any entry changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 12 8 14 16 25
+
+   * - Bank
+     - Unit
+     - Flops
+     - Load rate, mean and any
+     - Gates (kind)
+     - Reason
+   * - ``entry_line``, ``entry_slot``
+     - each slot store
+     - 1,168
+     - 0.10, 0.20
+     - 10 of 116 to 117 (A)
+     - Each entry loads whole on its write
+   * - ``capture_line``, ``capture_meta``
+     - each slot store
+     - 584 and 592
+     - 0.20
+     - 5 (A)
+     - Loads whole on each issued read
+   * - ``rd_resp_data`` with its flags
+     - each slot store
+     - 536 and 544
+     - 0.20
+     - 5 (A)
+     - Loads whole on each captured line
+   * - ``dat_buffer``
+     - link port
+     - 2,084
+     - 0.11, 0.37
+     - 20 of 101 to 105 (B)
+     - Entries shift, and entry 0 drives ``lnk_tx_dat_*``, so a load during
+       reset would show at the pins
+   * - ``rsp_queue``
+     - link port
+     - 100
+     - 0.00
+     - 1 (B)
+     - Entries shift
+   * - ``stored`` (slot state)
+     - each slot table
+     - 1,024 and 768
+     - 0.003, 0.50
+     - 16 of 64 or 48 (B)
+     - One slot written at a time, 16 slots a gate
+   * - ``channel_map`` with ``ring_end``
+     - N2H slot table
+     - 1,792
+     - 0.000, 0.005
+     - 16 of 112 (B)
+     - Written one slot at a time by configuration
+   * - ``ring_end``
+     - H2N slot table
+     - 256
+     - 0.000
+     - 4 of 64 (B)
+     - Written one slot at a time by configuration
+   * - ``head``, ``tail``, ``release_slot``
+     - channel units
+     - 512 each
+     - 0.003, 0.20
+     - 8 of 64 each (B)
+     - One channel written at a time, eight channels a gate
+   * - ``enabled``, ``arming``
+     - channel units
+     - 64 each
+     - 0.000 to 0.001
+     - 1 each (B)
+     - Load on configuration and arming
+   * - ``entry_addr``, ``entry_slot``
+     - tracker
+     - 1,680
+     - 0.010, 0.41
+     - 20 of 84 (B)
+     - Written at allocation only, two entries a gate
+   * - ``queue_slot``, ``queue_tag``
+     - tracker
+     - 256
+     - 0.013, 0.20
+     - 4 of 64 (B)
+     - Written at the queue's tail
+   * - Configuration and ``armed_channels``
+     - core registers
+     - 128
+     - 0.000 to 0.002
+     - 2 (B)
+     - Load on register writes and arming
+   * - ``older_bit``, ``entry_state``, ``entry_held_tag``
+     - tracker
+     - 1,260
+     - 0.00 to 0.03, up to 0.69
+     - none
+     - Snoops and responses write them, so a gate would seldom close
+   * - ``rx_buffer``, ``skid_message``, ``nic_tx_data``
+     - NIC port
+     - 2,067
+     - 0.00 to 0.20
+     - none
+     - Gated in trial 2 of run gating-1, where the NIC's port registers
+       moved apart in clock arrival, input hold took 1,456 more buffers than
+       in trial 1, and the layout had more cells than release 1.1
+   * - ``rx_data_q``, ``dat_data``, ``snoop_addr``
+     - NIC and link ports
+     - 1,058
+     - 0.20 to 0.41
+     - none
+     - Plain flops that take input pins, whose only enable would be a pin
+   * - ``ready``, ``pick_channel``, ``pending``, ``full``, ``pick_mask``
+     - channel units
+     - 320
+     - 0.00 to 0.37
+     - none
+     - Busy, or loaded under the pick
+   * - AHB fabric registers
+     - fabric registers
+     - 91
+     - under 0.01
+     - none
+     - Under 32 flops a register, and their loads follow the AHB pins
 
 Modes
 -----

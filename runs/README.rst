@@ -122,3 +122,10 @@ few report lines. The sign-off command keeps its own figures in
        release 1.1: SIGNOFF PASS for both variants with the release bars,
        nothing open; views and all four reports rebuilt on its database
      - `release-2.rst <release-2.rst>`_
+   * - gating-1
+     - b894c05, 1ec19f7, ed0452b, f0fa0eb
+     - Load rates of release 1.1, and three layout trials of the clock
+       gates: all units gated gave 67.59 mW but 135,553 cells, so the NIC
+       port stays ungated; the RTL of release 1.2 gave 70.05 mW and 133,092
+       cells
+     - `gating-1.rst <gating-1.rst>`_
