@@ -1282,7 +1282,8 @@ Scan stitches every flop. The scan stage of the flow swaps every flop for a
 scan flop after the floorplan, and after global placement it places each
 clock unit (a clock-gate branch, an ungated flop or a macro) in one of four
 shift groups, inserts the groups' clock multiplexers and stitches the chains
-by location. The groups are sectors around the notch's inside corner, taken
+by location. A register gate and its flops form one unit, so a gate never
+feeds two groups. The groups are sectors around the notch's inside corner, taken
 in order from the west arm through the elbow to the south arm and cut so that
 they hold equal flop counts. Each unit's clock is taken through its group's
 multiplexer (``clk`` or ``hclk`` when ``scan_mode`` is 0, ``shift_clkN`` when
@@ -1311,9 +1312,12 @@ the tester changes it only while the clocks are stopped.
    * - Figure
      - Value
    * - Scan flops
-     - 22,280 in 32 chains (run full-2)
+     - 22,255 in 32 chains (run signoff-6)
    * - Longest and shortest chain
-     - 697 and 696 flops (run full-2)
+     - 696 and 695 flops (run signoff-6)
+   * - Clock units
+     - 166 register gate branches, 14 SRAM gates and 7,849 ungated flops
+       (run signoff-6)
 
 Core reset alone
 ----------------
@@ -1648,6 +1652,15 @@ clock tree's insertion delay does not take from them.
 The minimum external delay is zero, so the hold uncertainty of 8 ps and any
 skew at the port registers must be covered by the path itself. ``rst_n`` is
 bounded to 1 ns into its synchronizer instead of being timed to a clock.
+
+A register gate's enable is captured at the gate's clock pin, ahead of the
+edge at its flops by the gate and the subtree below it, so its setup slack is
+reported apart from the data paths after placement, global route, routing
+and the final stage (``build/pnr/reports/*_clock_gates.rpt``). On the layout
+of release 1.2 the worst enable slack at SS is +166.0 ps after placement,
++70.5 ps after global route and +95.5 ps after routing, at a slot-state gate
+of the N2H slot table (run gating-1, trial 3, whose layout run signoff-6
+rebuilt byte for byte).
 
 The SS timing after placement, with scan flops, clock gates, 5% OCV and
 uncertainty, is brought within 5% of the period in the RTL before the first

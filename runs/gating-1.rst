@@ -14,7 +14,7 @@ Load rates
 record, runs ``test=workload`` (21,107 ns) with a value-change dump of the
 design and counts, for every register and array entry, the edges after
 which it changed. ``load_rates.tsv`` holds the result for all 431 banks and
-22,255 flops. The plan's section on clock gating lists the banks that decided
+22,255 flops. *ACTON-MCE specification*, Clock gating, lists the banks that decided
 the gates. The 512-bit pipeline registers change after 20% of the cycles,
 the slot-store and link buffer entries after 10 to 32%, and the tracker's
 entry fields, the slot state, the channel map and the channel pointers
