@@ -1594,17 +1594,107 @@ specified and its drop is an upper bound.
      - Functional
      - Shift
    * - Total power
-     - 89.8 mW (run signoff-5)
-     - 21.06 mW (run signoff-5)
+     - 70.05 mW (run signoff-6)
+     - not yet measured (run signoff-6 under way)
    * - SRAM power counted
-     - 41.3 mW (run signoff-5)
-     - 5.55 mW (run signoff-5)
+     - 41.10 mW (run signoff-6)
+     - not yet measured (run signoff-6 under way)
    * - Worst static drop, VDD
-     - 1.62% (run signoff-5)
-     - 0.40% (run signoff-5)
+     - not yet measured (run signoff-6 under way)
+     - not yet measured (run signoff-6 under way)
    * - Worst static drop, VSS
-     - 1.39% (run signoff-5)
-     - 0.40% (run signoff-5)
+     - not yet measured (run signoff-6 under way)
+     - not yet measured (run signoff-6 under way)
+
+Power by group and unit
+-----------------------
+
+The clock gates of release 1.2 (Clock gating) took the functional power at TT
+from 89.82 mW to 70.05 mW on the same workload, against a target of at most
+80.0 mW. The groups are sign-off's own figures. Sequential power is that of
+the flops, clock power that of the clock tree and its gates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Group
+     - Release 1.1 (run release-2)
+     - Release 1.2 (run signoff-6)
+   * - Total
+     - 89.82 mW
+     - 70.05 mW
+   * - SRAMs
+     - 41.29 mW
+     - 41.10 mW
+   * - Sequential
+     - 27.64 mW
+     - 13.00 mW
+   * - Clock tree and gates
+     - 11.26 mW
+     - 6.82 mW
+   * - Combinational
+     - 9.63 mW
+     - 9.12 mW
+   * - Leakage, within the groups above
+     - 1.88 mW
+     - 1.89 mW
+
+The logic power by unit comes from sign-off's power table of every instance,
+summed by ``flow/power_by_unit.py``. Flops and gates carry their unit in
+their names, and each unnamed logic cell is given the unit of its nearest
+named load. Clock tree buffers are counted apart, and the SRAMs are left out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Unit
+     - Release 1.1 (run release-2)
+     - Release 1.2 (run signoff-6)
+   * - ``u_store_h2n``
+     - 4.20 mW
+     - 1.98 mW
+   * - ``u_store_n2h``
+     - 4.32 mW
+     - 2.13 mW
+   * - ``u_link``
+     - 5.03 mW
+     - 2.90 mW
+   * - ``u_nic``
+     - 4.36 mW
+     - 4.23 mW
+   * - ``u_tracker``
+     - 5.60 mW
+     - 3.56 mW
+   * - ``u_slots_h2n``
+     - 2.45 mW
+     - 1.09 mW
+   * - ``u_slots_n2h``
+     - 3.85 mW
+     - 0.90 mW
+   * - ``u_chan_h2n``
+     - 1.99 mW
+     - 1.26 mW
+   * - ``u_chan_n2h``
+     - 2.49 mW
+     - 1.28 mW
+   * - ``u_regs``
+     - 0.54 mW
+     - 0.39 mW
+   * - Clock tree buffers
+     - 11.17 mW
+     - 6.45 mW
+   * - Port buffers and unplaced logic
+     - 2.52 mW
+     - 2.77 mW
+   * - All logic
+     - 48.52 mW
+     - 28.94 mW
+
+The tables themselves are in ``runs/signoff-6/``. The NIC port and the
+tracker's snoop-written fields stay ungated, and they now take the largest
+share of the flops' power.
 
 
 Timing budgets
