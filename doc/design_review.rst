@@ -24,6 +24,14 @@ runs of run signoff-5 (``make signoff`` from a clean checkout of commit
 b894c05) and again with the release bars by run release-2 on the same build.
 All four runs passed, both IR-drop variants included (see the README).
 
+G1 to G5 come from a review of the plan's clock gating for release 1.2,
+made before its RTL from the requirements and the plan alone, by working
+ordinary operation, resets, mode changes and the budgets through it. Their
+status is that of the RTL of commit f0fa0eb and the build of run signoff-6
+(commit 2576019). The bench of release 1.1 is locked and unchanged, and
+every port of the gated RTL equals that of release 1.1 at every edge of all
+12 bench runs (``make check-cycle-equal``).
+
 Two mutants of the sign-off command survive every run: the lost resets of
 ``record_issued`` in the H2N slot table and of ``skid_valid`` in the NIC
 port. The last sections of ``test=core_reset`` aim a one-edge core reset at
@@ -32,6 +40,18 @@ each while it holds 1, and neither catches them (run mutants-2).
 sequence at the ports tells either from the RTL, the NIC data compared only
 while ``nic_tx_valid`` is high, because the reset synchronizer always gives
 the core a second reset edge. Both stay listed as survivors.
+
+The RTL of release 1.2 changes the draw, and three more control mutants
+survive it (run signoff-6), each listed with its place because the locked
+bench cannot take a better test in this release: 96, ``|go_done`` inverted
+in the tracker's ``evict_completes`` (``rtl/acton_tracker.sv`` line 359);
+98, the channel map's write select of N2H slot 97 stuck at 1
+(``rtl/acton_slot_table.sv`` line 428), which lets a configuration write to
+another slot of the same gate overwrite that slot's channel; and 104,
+``queue_addr[1] == read_addr`` stuck at 0 in the N2H table port's bypass
+(``rtl/acton_sram_port.sv`` line 103). Mutant 103, the reset term of a link
+data-buffer gate's enable stuck at 1, is proved equivalent by the sign-off
+command, because that gate keeps its hold multiplexers (G3).
 
 .. list-table::
    :header-rows: 1
