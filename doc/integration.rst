@@ -11,6 +11,9 @@ time and test them at the chip top. The behaviour behind the ports is given in
 *ACTON-MCE specification* and the ports and registers in *ACTON-MCE
 interface*.
 
+Release 1.2 gates the clocks of the wide register banks and keeps every
+port's cycle behaviour, pins, outline and bumps of release 1.1. Its functional power at TT is 70.05 mW against 89.8 mW (run gating-1, trial 3). Until its sign-off runs pass, the figures below are those of release 1.1.
+
 Figures are taken from run signoff-5, a ``make signoff`` from a clean
 checkout of commit b894c05, unless a table says otherwise. Run release-2,
 the ``make release`` on the same build, passed the release bars in both
