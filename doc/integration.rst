@@ -281,37 +281,45 @@ block uses is 1.25 times the measured drop.
      - func VSS
      - shift VDD
      - shift VSS
-   * - Measured drop, bump to cell
-     - 1.62% (signoff-5)
-     - 1.39% (signoff-5)
-     - 0.40% (signoff-5)
-     - 0.40% (signoff-5)
-   * - Block's share at 1.25 times the power
-     - 2.03%
-     - 1.74%
+   * - Measured drop, release 1.1 (signoff-5)
+     - 1.62%
+     - 1.39%
+     - 0.40%
+     - 0.40%
+   * - Measured drop, release 1.2 (signoff-6)
+     - 1.23%
+     - 1.04%
+     - 0.40%
+     - 0.40%
+   * - Block's share at 1.25 times the power, release 1.2
+     - 1.54%
+     - 1.30%
      - 0.50%
      - 0.50%
-   * - Left of 3% for the levels above the bump
-     - 0.97% (6.8 mV)
-     - 1.26% (8.8 mV)
+   * - Left of 3% for the levels above the bump, release 1.2
+     - 1.46% (10.2 mV)
+     - 1.70% (11.9 mV)
      - 2.50% (17.5 mV)
      - 2.50% (17.5 mV)
 
-The worst functional drop lies at (151.0, 108.3) um on VDD and at (236.0,
-72.4) um on VSS, in the clock trees of the fourth shift group. The functional
-power counted was 89.8 mW at TT, of which 41.3 mW in the SRAMs: their own
-Liberty power and the macro power that sign-off adds, so that each SRAM
-counts at its required full-rate power.
+In release 1.1 the worst functional drop lay at (151.0, 108.3) um on VDD
+and at (236.0, 72.4) um on VSS, in the clock trees of the fourth shift group,
+at 89.8 mW counted at TT. Release 1.2 gates the clocks of the wide register
+banks, and its functional power counted at TT is 70.05 mW, of which 41.10 mW
+in the SRAMs: their own Liberty power and the macro power that sign-off adds,
+so that each SRAM counts at its required full-rate power. Budget the chip's
+supply for release 1.2 with these figures.
 
-The worst shift drop lies at the H2N channel table SRAM, near (104.1, 89.3)
-um on both rails. The shift power counted was 21.06 mW at TT over the shift
-workload, of which 5.55 mW in the SRAMs. In shift the limits add nothing to
+The worst shift drop of release 1.1 lay at the H2N channel table SRAM, near
+(104.1, 89.3) um on both rails. The shift power counted was 21.06 mW at TT
+over the shift workload in release 1.1 and 21.16 mW in release 1.2, of which
+5.55 mW in the SRAMs in both. In shift the limits add nothing to
 the SRAMs, so each counts at its own Liberty power at the shift workload,
 0.396 to 0.397 mW for each of the four sizes, against the 0.05 mW that the
 requirements give it (0.70 mW for all 14). The shift column therefore counts
-4.85 mW more than specified and is an upper bound. The levels above the bump
-have at least 0.97% of VDD and 1.26% of VSS in func, and 2.50% of each in
-shift.
+4.85 mW more than specified and is an upper bound. With release 1.2 the
+levels above the bump have at least 1.46% of VDD and 1.70% of VSS in func,
+and 2.50% of each in shift.
 
 
 Clocks

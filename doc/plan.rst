@@ -1582,9 +1582,9 @@ required 4, 2.5, 1.5 or 0.6 mW, within a few percent that follow its own
 activity. In shift the limits give no figure, because each macro's Liberty
 power at the shift workload already exceeds the 0.05 mW required. Sign-off
 then counts that Liberty power alone, 0.396 to 0.397 mW for each of the four
-sizes and 5.55 mW for all fourteen, against 0.70 mW required (run
-signoff-5), so the shift analysis counts 4.85 mW more SRAM power than
-specified and its drop is an upper bound.
+sizes and 5.55 mW for all fourteen, against 0.70 mW required (runs
+signoff-5 and signoff-6), so the shift analysis counts 4.85 mW more SRAM
+power than specified and its drop is an upper bound.
 
 .. list-table::
    :header-rows: 1
@@ -1595,16 +1595,16 @@ specified and its drop is an upper bound.
      - Shift
    * - Total power
      - 70.05 mW (run signoff-6)
-     - not yet measured (run signoff-6 under way)
+     - 21.16 mW (run signoff-6)
    * - SRAM power counted
      - 41.10 mW (run signoff-6)
-     - not yet measured (run signoff-6 under way)
+     - 5.55 mW (run signoff-6)
    * - Worst static drop, VDD
-     - not yet measured (run signoff-6 under way)
-     - not yet measured (run signoff-6 under way)
+     - 1.23% (run signoff-6)
+     - 0.40% (run signoff-6)
    * - Worst static drop, VSS
-     - not yet measured (run signoff-6 under way)
-     - not yet measured (run signoff-6 under way)
+     - 1.04% (run signoff-6)
+     - 0.40% (run signoff-6)
 
 Power by group and unit
 -----------------------
