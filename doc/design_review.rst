@@ -327,7 +327,7 @@ command, because that gate keeps its hold multiplexers (G3).
      - ``test=workload``, ``test=races``, ``test=rings`` and every other
        bench run; ``make check-cycle-equal`` (every port of the 12 bench
        runs equal to release 1.1 at every edge); mutants
-     - passes on the RTL of commit f0fa0eb: bench 12 of 12, cycle comparison 12 of 12; sign-off of release 1.2 under way (runs signoff-6, release-3)
+     - passes: bench 12 of 12 and cycle comparison 12 of 12 on commit 2576019, sign-off bench and mutants in run signoff-6
    * - G2
      - Every enable ORed with the core's synchronized reset reaches the
        ``hclk`` banks: a new unsynchronized crossing, and a fabric reset alone
@@ -338,7 +338,7 @@ command, because that gate keeps its hold multiplexers (G3).
        enable takes the core reset, and no fabric bank is gated.
      - sign-off crossings (three, as in release 1.1); ``test=fabric_reset``,
        ``test=core_reset``; ``make check-reset-rtl check-reset-netlist``
-     - passes on the RTL of commit f0fa0eb: bench, ``make check-reset-rtl``; sign-off crossings under way (run signoff-6)
+     - passes: crossings 10 of 10 (the same three) in run signoff-6; bench; ``make check-reset-rtl check-reset-netlist``
    * - G3
      - A gated configuration register without hold multiplexers, enable
        stuck at one: the next write to another register overwrites it, which
@@ -349,7 +349,7 @@ command, because that gate keeps its hold multiplexers (G3).
        the hold multiplexers are removed, the bench must catch both stuck
        values, and a survivor there is listed.
      - mutants with the locked bench
-     - mutants 29 of 30 and 16 of 20 in a CI dry run of commit 222f8ba; survivor 98, a stuck write select of the channel map, is listed in the README
+     - mutants 29 of 30 and 16 of 20 in run signoff-6; mutant 103 proved equivalent, survivor 98 listed above
    * - G4
      - Tracker entries gated by "entry busy or being allocated": 35 of 40
        entries are busy at full rate, so each gate seldom closes.
@@ -370,4 +370,4 @@ command, because that gate keeps its hold multiplexers (G3).
        drives the pins directly.
      - port budget timing and port-register skew (sign-off clocks group);
        ``make check-floorplan``
-     - port skew under way (run signoff-6)
+     - passes: port-register skew 20.3 ps at SS, port budgets met (run signoff-6)

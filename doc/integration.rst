@@ -12,7 +12,11 @@ time and test them at the chip top. The behaviour behind the ports is given in
 interface*.
 
 Release 1.2 gates the clocks of the wide register banks and keeps every
-port's cycle behaviour, pins, outline and bumps of release 1.1. Its functional power at TT is 70.05 mW against 89.8 mW (run gating-1, trial 3). Until its sign-off runs pass, the figures below are those of release 1.1.
+port's cycle behaviour, pins, outline and bumps of release 1.1. Its ``make signoff`` passed in both
+IR-drop variants (run signoff-6), at 70.05 mW at TT in func against 89.8 mW;
+its release runs are still to come. The power and IR-drop figures below give
+both releases, and the other figures are those of release 1.1 unless a table
+says otherwise.
 
 Figures are taken from run signoff-5, a ``make signoff`` from a clean
 checkout of commit b894c05, unless a table says otherwise. Run release-2,

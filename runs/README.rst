@@ -131,7 +131,7 @@ few report lines. The sign-off command keeps its own figures in
      - `gating-1.rst <gating-1.rst>`_
    * - signoff-6
      - 2576019
-     - ``make signoff`` of release 1.2: flow, checks and proofs passed; the
-       first runs stopped on a full disk and were started again on the same
-       build
+     - ``make signoff`` of release 1.2: SIGNOFF PASS for both variants at
+       70.05 mW in func, after the first runs stopped on a full disk and were
+       started again on the same build
      - `signoff-6.rst <signoff-6.rst>`_
