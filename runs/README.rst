@@ -135,3 +135,10 @@ few report lines. The sign-off command keeps its own figures in
        70.05 mW in func, after the first runs stopped on a full disk and were
        started again on the same build
      - `signoff-6.rst <signoff-6.rst>`_
+   * - release-3
+     - 2576019
+     - ``make release`` on the build of signoff-6 in 2 hours 49 minutes,
+       release 1.2: SIGNOFF PASS for both variants with the release bars,
+       nothing open, every figure equal to signoff-6; the four view reports
+       written from its runs
+     - `release-3.rst <release-3.rst>`_
