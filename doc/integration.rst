@@ -11,20 +11,19 @@ time and test them at the chip top. The behaviour behind the ports is given in
 *ACTON-MCE specification* and the ports and registers in *ACTON-MCE
 interface*.
 
-Release 1.2 gates the clocks of the wide register banks and keeps every
-port's cycle behaviour, pins, outline and bumps of release 1.1. Its ``make signoff`` passed in both
-IR-drop variants (run signoff-6), at 70.05 mW at TT in func against 89.8 mW;
-its release runs are still to come. The power and IR-drop figures below give
-both releases, and the other figures are those of release 1.1 unless a table
-says otherwise.
+Release 1.2 (commit 2576019) is the release to integrate. It gates the
+clocks of the wide register banks and keeps every port's cycle behaviour,
+pins, outline and bumps of release 1.1. Its ``make signoff`` (run
+signoff-6, from a clean checkout of commit 2576019) and its ``make
+release`` on the same build (run release-3) passed in both IR-drop
+variants, the second with the release bars, at 70.05 mW at TT in func
+against 89.8 mW. The hand-off views of release 1.2 were built from the
+same final database. The power, IR-drop, clock and sign-off figures below
+are those of release 1.2, and give release 1.1 beside them where they
+changed; every table names its run.
 
-Figures are taken from run signoff-5, a ``make signoff`` from a clean
-checkout of commit b894c05, unless a table says otherwise. Run release-2,
-the ``make release`` on the same build, passed the release bars in both
-IR-drop variants, and the hand-off views were built from the same final
-database; together they are release 1.1. The layout is byte-identical to
-that of release 1.0 (run release-1), whose shift power and IR drop were
-open.
+Release 1.1 (commit b894c05) was signed off by runs signoff-5 and release-2,
+with a layout byte-identical to that of release 1.0 (run release-1).
 
 
 Hand-off views
@@ -362,52 +361,60 @@ Each flop takes its clock through its group's multiplexer, ``clk`` or
 Capture therefore runs on the core clock root with ``scan_mode`` and
 ``scan_en`` low, and it is timed in the functional mode.
 
-.. list-table:: Clock arrival at the register and SRAM clock pins, from the port (``make check-clock-tree``, run signoff-3)
+.. list-table:: Clock arrival at the register and SRAM clock pins, from the port (``make check-clock-tree``; release 1.2 on the build of run signoff-6, release 1.1 on that of run signoff-3)
    :header-rows: 1
-   :widths: 28 12 20 20 20
+   :widths: 24 10 22 22 22
 
    * - Clock
      - Corner
-     - Mean
-     - Latest
-     - Skew
+     - Mean (release 1.1)
+     - Latest (release 1.1)
+     - Skew (release 1.1)
    * - ``clk``
      - SS
-     - 354.9 ps
-     - 368.3 ps
-     - 46.2 ps
+     - 379.3 ps (354.9)
+     - 400.4 ps (368.3)
+     - 170.2 ps (46.2)
    * - ``clk``
      - FF
-     - 223.5 ps
-     - 239.8 ps
-     - 38.3 ps
+     - 236.5 ps (223.5)
+     - 249.6 ps (239.8)
+     - 108.7 ps (38.3)
    * - ``hclk``
      - SS
-     - 199.9 ps
-     - 200.6 ps
-     - 1.3 ps
+     - 219.9 ps (199.9)
+     - 225.6 ps (200.6)
+     - 11.4 ps (1.3)
    * - ``hclk``
      - FF
-     - 127.9 ps
-     - 128.6 ps
-     - 1.5 ps
+     - 141.1 ps (127.9)
+     - 144.3 ps (128.6)
+     - 6.1 ps (1.5)
    * - ``shift_clk0`` to ``shift_clk3``
      - SS
-     - 275.2 to 354.6 ps
-     - 286.1 to 372.1 ps
-     - 32.0 to 124.0 ps
+     - 319.6 to 386.9 ps (275.2 to 354.6)
+     - 334.2 to 408.1 ps (286.1 to 372.1)
+     - 108.3 to 168.9 ps (32.0 to 124.0)
    * - ``shift_clk0`` to ``shift_clk3``
      - FF
-     - 171.1 to 225.7 ps
-     - 180.3 to 242.4 ps
-     - 25.9 to 82.8 ps
+     - 198.3 to 245.2 ps (171.1 to 225.7)
+     - 207.9 to 256.2 ps (180.3 to 242.4)
+     - 68.6 to 108.5 ps (25.9 to 82.8)
 
-Every SRAM clock gate of a group hangs at the same depth as the group's
-register leaves. ``shift_clk1`` has the widest spread because its group also
-holds the 91 fabric-side flops, whose ``hclk`` tree is shorter. At the port
-registers alone the skew at SS was 15.5 ps for ``clk`` (limit 50 ps), 0.6 ps
-for ``hclk`` and at most 97.8 ps for the shift clocks (limit 500 ps) in run
-signoff-5.
+In release 1.2 the register clock gates add a level to the gated branches,
+and every mean arrival in the table is later than in release 1.1 (``clk``
+by 24.4 ps at SS and 13.0 ps at FF). The flow hangs some SRAM clock
+gates higher in their group's tree than the register leaves: the earliest
+sinks of ``clk`` are the N2H store's SRAMs (``g_data_macro[2]`` at 230.2 ps
+at SS), and they set the skew of 170.2 ps. In the groups of
+``shift_clk1`` and ``shift_clk2``, whose SRAMs hang lower, ``clk`` skew at
+SS is 37.5 and 39.5 ps. Sign-off times the SRAM paths with these arrivals,
+and they pass. In release 1.1 every SRAM clock gate of a group hung at the
+same depth as the group's register leaves. ``shift_clk1`` holds the 91
+fabric-side flops too, whose ``hclk`` tree is shorter. At the port
+registers alone the skew at SS is 20.3 ps for ``clk`` (limit 50 ps), 7.9 ps
+for ``hclk`` and at most 115.6 ps for the shift clocks (limit 500 ps) in
+run signoff-6, against 15.5 ps, 0.6 ps and 97.8 ps in run signoff-5.
 
 
 Resets
@@ -552,9 +559,12 @@ that edge, and must have no negative hold at zero minimum delay.
      -
      -
 
-The minimum external delay is zero. At TT and FF the worst setup path of
-the block runs from ``nic_tx_ready`` into the NIC output register, and at SS
-it lies inside the N2H slot table.
+The minimum external delay is zero. In release 1.2 (run release-3) the
+worst setup path at TT and FF runs from ``nic_tx_ready`` into the NIC output
+register, and at SS it lies inside the H2N slot store, from a capture
+register to a response register (+41.4 ps), with ``nic_tx_ready`` next
+(+49.1 ps). In release 1.1 the worst path at SS lay inside the N2H slot
+table.
 
 .. list-table::
    :header-rows: 1
@@ -564,14 +574,15 @@ it lies inside the N2H slot table.
      - Value
      - Run
    * - Worst output hold slack, func at FF
-     - +62.4 ps, ``lnk_tx_req_valid``
-     - signoff-5
+     - +55.9 ps, ``nic_rx_credit_channel[4]`` (release 1.1: +62.4 ps,
+       ``lnk_tx_req_valid``)
+     - release-3 (signoff-5)
    * - Mean clock arrival at the port registers, ``clk`` at SS and FF
-     - 332.2 ps and 210.9 ps
-     - signoff-5
+     - 356.2 ps and 223.9 ps (release 1.1: 332.2 ps and 210.9 ps)
+     - release-3 (signoff-5)
    * - Mean clock arrival at the port registers, ``hclk`` at SS and FF
-     - 193.6 ps and 125.8 ps
-     - signoff-5
+     - 211.5 ps and 137.7 ps (release 1.1: 193.6 ps and 125.8 ps)
+     - release-3 (signoff-5)
 
 The block's own hold margin at FF is small (see Sign-off figures), so check
 hold across the boundary with the fast views, or flat with the routed netlist
@@ -617,23 +628,26 @@ is zero in every mode and corner.
      - Value
      - Run
    * - Setup slack at SS, TT and FF, func
-     - +51.2, +184.1, +243.5 ps
-     - signoff-5
+     - +41.4, +173.5, +233.9 ps (release 1.1: +51.2, +184.1, +243.5 ps)
+     - signoff-6 and release-3 (signoff-5)
    * - Setup slack at SS, TT and FF, shift
-     - +752.1, +909.1, +933.3 ps
-     - signoff-5
-   * - Hold slack at SS, TT and FF, both modes
-     - +24.2, +16.1, +9.3 ps
-     - signoff-5
+     - +678.8, +877.7, +933.0 ps (release 1.1: +752.1, +909.1, +933.3 ps)
+     - signoff-6 and release-3 (signoff-5)
+   * - Hold slack at SS, TT and FF, func
+     - +26.6, +17.0, +7.1 ps (release 1.1: +24.2, +16.1, +9.3 ps)
+     - signoff-6 and release-3 (signoff-5)
+   * - Hold slack at SS, TT and FF, shift
+     - +26.6, +17.0, +9.6 ps (release 1.1: +24.2, +16.1, +9.3 ps)
+     - signoff-6 and release-3 (signoff-5)
    * - Verdict, ``ir=func``
      - SIGNOFF PASS (29 groups passed)
-     - signoff-5
+     - signoff-6 (signoff-5 for release 1.1)
    * - Verdict, ``ir=shift``
      - SIGNOFF PASS (29 groups passed)
-     - signoff-5
+     - signoff-6 (signoff-5 for release 1.1)
    * - Verdict with the release bars, ``ir=func``
      - SIGNOFF PASS (30 groups passed, goals and record included)
-     - release-2
+     - release-3 (release-2 for release 1.1)
    * - Verdict with the release bars, ``ir=shift``
      - SIGNOFF PASS (30 groups passed, goals and record included)
-     - release-2
+     - release-3 (release-2 for release 1.1)
