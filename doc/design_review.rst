@@ -28,7 +28,9 @@ G1 to G5 come from a review of the plan's clock gating for release 1.2,
 made before its RTL from the requirements and the plan alone, by working
 ordinary operation, resets, mode changes and the budgets through it. Their
 status is that of the RTL of commit f0fa0eb and the build of run signoff-6
-(commit 2576019). The bench of release 1.1 is locked and unchanged, and
+(commit 2576019); run release-3 ran the same build again with the release
+bars, the same mutant draw included, and both variants passed with the same
+figures. The bench of release 1.1 is locked and unchanged, and
 every port of the gated RTL equals that of release 1.1 at every edge of all
 12 bench runs (``make check-cycle-equal``).
 
@@ -42,7 +44,7 @@ while ``nic_tx_valid`` is high, because the reset synchronizer always gives
 the core a second reset edge. Both stay listed as survivors.
 
 The RTL of release 1.2 changes the draw, and three more control mutants
-survive it (run signoff-6), each listed with its place because the locked
+survive it (runs signoff-6 and release-3), each listed with its place because the locked
 bench cannot take a better test in this release: 96, ``|go_done`` inverted
 in the tracker's ``evict_completes`` (``rtl/acton_tracker.sv`` line 359);
 98, the channel map's write select of N2H slot 97 stuck at 1
