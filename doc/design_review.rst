@@ -284,8 +284,11 @@ command, because that gate keeps its hold multiplexers (G3).
        clock gate, so that every gate of a group hangs at the same depth.
      - ``make check-clock-tree``, sign-off clocks and slack (runs full-3
        and full-4)
-     - passes (``clk`` skew at SS 41.4 ps on the full-2 netlist, 60.0 ps
-       in full-4)
+     - passed in release 1.1 (``clk`` skew at SS 41.4 ps on the full-2
+       netlist, 60.0 ps in full-4, 46.2 ps in release 1.1); open again in
+       release 1.2, where the leaf search stops at the register clock gates
+       and the N2H store's SRAMs are clocked up to 148 ps early (``clk`` skew
+       at SS 170.2 ps, run signoff-6), with timing met
    * - C2
      - The spare read register of the N2H read-out can never be loaded: the
        store holds a read back only after reads that leave no transmit buffer
