@@ -706,6 +706,7 @@ module acton_channels #(
     logic [5:0]  recheck_channel;
     logic [7:0]  recheck_slot;
     logic        recheck_pending;
+    logic        recheck_live;
     logic        verify_issue;
     logic        event_pending;
     logic [5:0]  event_number;
@@ -726,7 +727,9 @@ module acton_channels #(
 
     // Pick a ready channel round robin
     // The ready bits at or above the mask go below a second copy, so one
-    // find-first gives the pick and its prefix gives the next mask.
+    // find-first gives the pick. The next mask is the prefix within the copy
+    // that gave it, because above a pick from the lower copy the upper copy
+    // is all ones.
     logic [127:0] doubled;
     logic [127:0] doubled_spread;
     logic [127:0] doubled_above;
@@ -758,7 +761,7 @@ module acton_channels #(
         if (pick_load) begin
           pick_valid <= |ready;
           if (|ready) begin
-            pick_mask <= doubled_above[63:0] | doubled_above[127:64];
+            pick_mask <= (|doubled[63:0]) ? doubled_above[63:0] : doubled_above[127:64];
           end
         end
       end
@@ -801,7 +804,7 @@ module acton_channels #(
     // A line pushed this cycle still counts in flight and not yet in the space
     assign space_free = reads_in_flight < {1'b0, message_space};
     assign deliver = look_valid & space_free & record_read_ready & !read_waiting & !store_queue_full
-                   & !event_pending & !(look_end & wrap_busy);
+                   & !event_pending & !(look_end & (wrap_busy | recheck_valid));
     assign deliver_wrap = deliver & look_end;
     assign next_full = look_next_full | (complete_full & (complete_number == look_next));
 
@@ -931,10 +934,15 @@ module acton_channels #(
     assign wrap_channel = wrap_owner;
 
     // Check the new head after a wrap
+    // The configuration walk can hold the check for a whole ring. Meanwhile
+    // no other ring wraps, so the one check is never overwritten, and the
+    // result is dropped once its channel has been picked or configured,
+    // because the ready bit then follows the channel's own deliveries.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         recheck_valid <= 1'b0;
         recheck_pending <= 1'b0;
+        recheck_live <= 1'b0;
       end else begin
         if (wrap_done) begin
           recheck_valid <= 1'b1;
@@ -942,6 +950,12 @@ module acton_channels #(
           recheck_valid <= 1'b0;
         end
         recheck_pending <= lookup_other & recheck_valid;
+        if (wrap_done) begin
+          recheck_live <= 1'b1;
+        end else if ((pick_load & pick[recheck_channel])
+                     | ((enable_done | disable_done) & (config_channel == recheck_channel))) begin
+          recheck_live <= 1'b0;
+        end
       end
     end
 
@@ -997,7 +1011,8 @@ module acton_channels #(
           ready[c] <= 1'b0;
         end else if (deliver & !look_end & (look_channel == 6'(c))) begin
           ready[c] <= next_full;
-        end else if (recheck_pending & result_other & result_full & (recheck_channel == 6'(c))) begin
+        end else if (recheck_pending & recheck_live & result_other & result_full
+                     & (recheck_channel == 6'(c))) begin
           ready[c] <= 1'b1;
         end else if (complete_full & (head[c] == complete_number) & enabled[c]
                      & !(wrap_busy & (wrap_owner == 6'(c)))) begin
@@ -1018,6 +1033,7 @@ module acton_channels #(
     verify_state_t verify_state;
     logic [63:0]   arming;
     logic [63:0]   arming_pick;
+    logic [63:0]   arming_mask;
     logic [5:0]    verify_channel;
     logic [7:0]    verify_slot;
     logic [7:0]    verify_last;
@@ -1025,7 +1041,7 @@ module acton_channels #(
     logic          armed_data;
     logic          verify_abort;
 
-    assign arming_pick = rotate_pick(arming, 64'd0);
+    assign arming_pick = rotate_pick(arming, arming_mask);
     assign verify_data = (table_state == TABLE_DATA) & (table_op == OP_VERIFY);
     assign armed_data = (table_state == TABLE_DATA) & (table_op == OP_ARMED);
     assign verify_abort = (enable_done | disable_done) & (config_channel == verify_channel)
@@ -1042,6 +1058,14 @@ module acton_channels #(
       .test_enable (scan_en),
       .gated_clk   (arming_clk)
     );
+
+    always_ff @(posedge arming_clk) begin
+      if (!rst_n) begin
+        arming_mask <= '0;
+      end else if ((verify_state == VERIFY_IDLE) & (|arming)) begin
+        arming_mask <= above(arming_pick);
+      end
+    end
 
     always_ff @(posedge arming_clk) begin
       if (!rst_n) begin
@@ -1169,6 +1193,7 @@ module acton_channels #(
     logic [7:0]    intake_next;
     logic [63:0]   pending;
     logic [63:0]   release_pick;
+    logic [63:0]   release_mask;
     logic          stage_two_filled;
     logic          stage_one_valid;
     logic [63:0]   stage_one_channel;
@@ -1292,7 +1317,16 @@ module acton_channels #(
     end
 
     assign release_idle = !stage_one_valid & !stage_two_valid & !release_wrap_busy;
-    assign release_pick = rotate_pick(pending, 64'd0);
+    assign release_pick = rotate_pick(pending, release_mask);
+
+    // Serve pending channels round robin, from the one above the last pick
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        release_mask <= '0;
+      end else if (release_idle & (|pending)) begin
+        release_mask <= above(release_pick);
+      end
+    end
 
     // Look up the slot at the release pointer, then decide
     // The ring's fill is taken in the same cycle as the lookup, because a

@@ -166,17 +166,35 @@ module acton_link_port (
   assign dat_valid = rx_dat_valid_q & active;
 
   // Free a request credit only when its response has left
-  // A snoop answered RspIFwdM keeps its credit until its line has left too,
-  // so at most REQ_CREDITS lines wait in the read-out and its queue cannot
-  // overflow, however fast the snoops come.
+  // A snoop answered RspIFwdM keeps its credit until its response and its
+  // line have both left. The balance counts forwarding responses that have
+  // left less lines that have left, and each response matched by a line frees
+  // one credit, so neither the responses nor the lines that wait outnumber
+  // the credits held, however fast the snoops come.
   localparam logic [1:0] RSP_I_FWD = 2'd1;
 
-  logic forward_freed;
+  logic       forward_response;
+  logic       forward_line;
+  logic       forward_freed;
+  logic [4:0] forward_balance;
 
-  assign freed[REQ] = lnk_tx_rsp_valid & (lnk_tx_rsp_opcode != RSP_I_FWD);
+  assign forward_response = lnk_tx_rsp_valid & (lnk_tx_rsp_opcode == RSP_I_FWD);
+  assign forward_line = lnk_tx_dat_valid;
+  assign forward_freed = (forward_response & forward_line)
+                       | (forward_response & forward_balance[4])
+                       | (forward_line & !forward_balance[4] & (forward_balance != 5'd0));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      forward_balance <= 5'd0;
+    end else begin
+      forward_balance <= forward_balance + 5'(forward_response) - 5'(forward_line);
+    end
+  end
+
+  assign freed[REQ] = lnk_tx_rsp_valid & !forward_response;
   assign freed[RSP] = rsp_valid;
   assign freed[DAT] = dat_valid;
-  assign forward_freed = lnk_tx_dat_valid;
 
   // Return receive credits
   always_comb begin

@@ -13,16 +13,18 @@ module acton_sram_256x128 (
   logic macro_clk;
   logic macro_enable;
 
-  // Gate the macro clock with its chip enable
-  acton_clock_gate u_gate (
-    .clk         (clk),
-    .enable      (ce),
-    .test_enable (scan_en),
-    .gated_clk   (macro_clk)
-  );
-
   // Block the macro while scan shifts
   assign macro_enable = ce & ~scan_en;
+
+  // Gate the macro clock with its chip enable
+  // The test enable stays low, because no macro is on a chain, so the gate
+  // is shut while scan shifts.
+  acton_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (macro_enable),
+    .test_enable (1'b0),
+    .gated_clk   (macro_clk)
+  );
 
   fakeram_256x128 u_macro (
     .rd_out  (rdata),
