@@ -40,8 +40,10 @@ port. The last sections of ``test=core_reset`` aim a one-edge core reset at
 each while it holds 1, and neither catches them (run mutants-2).
 ``make proof-record-reset`` and ``make proof-skid-reset`` prove that no
 sequence at the ports tells either from the RTL, the NIC data compared only
-while ``nic_tx_valid`` is high, because the reset synchronizer always gives
-the core a second reset edge. Both stay listed as survivors.
+while ``nic_tx_valid`` is high, because the reset synchronizer gives the core a
+second reset edge whenever both its stages sample ``rst_n`` low, as they do
+for every pulse of at least two ``clk`` periods. Both stay listed as
+survivors.
 
 The RTL of release 1.2 changes the draw, and three more control mutants
 survive it (runs signoff-6 and release-3), each listed with its place because the locked

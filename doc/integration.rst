@@ -423,9 +423,11 @@ Resets
 Core reset
 ----------
 
-``rst_n`` is asynchronous and may be asserted at any time. It enters through
-a two-stage synchronizer, which takes the core into reset within two ``clk``
-edges and releases it two edges after ``rst_n`` rises. Every register has a
+``rst_n`` is asynchronous and may be asserted at any time. The core enters
+reset at the first ``clk`` edge that samples ``rst_n`` low, and leaves it
+through a two-stage synchronizer two edges after ``rst_n`` rises. Hold
+``rst_n`` low for at least two ``clk`` periods with ``clk`` running, because a
+shorter pulse can reset the core only in part. Every register has a
 synchronous reset, so ``clk`` must run during the reset. After the release a
 64-cycle sweep clears every channel table entry.
 
@@ -451,7 +453,8 @@ synchronous reset, so ``clk`` must run during the reset. After the release a
      - Follow the traffic. ``nic_tx_data``, ``nic_tx_channel`` and
        ``nic_tx_poison`` are undefined while ``nic_tx_valid`` is low.
    * - AHB, core registers
-     - ERROR response
+     - ERROR response. ``STATUS.core_ready`` can still read 1 for two ``clk``
+       edges and three ``hclk`` edges after ``rst_n`` is sampled low.
      - ERROR until ``STATUS.core_ready`` reads 1, a few ``hclk`` cycles
        after the sweep
    * - AHB, fabric registers

@@ -39,7 +39,11 @@ Clocks, resets and scan
      - in
      - 1
      - asynchronous
-     - Core reset, active low, released through a two-stage synchronizer
+     - Core reset, active low. The core enters reset at the first ``clk``
+       edge that samples ``rst_n`` low, and leaves it through a two-stage
+       synchronizer two edges after ``rst_n`` rises. Hold ``rst_n`` low for
+       at least two ``clk`` periods with ``clk`` running, because a shorter
+       pulse can reset the core only in part.
    * - ``hclk``
      - in
      - 1
@@ -431,8 +435,9 @@ Link messages
      - ``RspI``, line given up, no data
    * - ``lnk_tx_rsp``
      - 1
-     - ``RspIFwdM``, line given up, one data beat follows on ``lnk_tx_dat``
-       with the snoop's tag
+     - ``RspIFwdM``, line given up, one data beat with the snoop's tag goes
+       on ``lnk_tx_dat``, before or after the response, because each channel
+       waits only for its own credits
 
 The engine never sends ``lnk_tx_req`` code 3 or ``lnk_tx_rsp`` codes 2 and 3.
 ``GO`` must come in the same cycle as its data beat or before it, never after
@@ -469,13 +474,19 @@ engine holds no transmit credits after reset.
      - Returned
    * - ``lnk_rx_req``
      - 8
-     - The cycle after the snoop's response leaves on ``lnk_tx_rsp``
+     - The cycle after the snoop's response leaves on ``lnk_tx_rsp``, and
+       for ``RspIFwdM`` after its data beat has left too
    * - ``lnk_rx_rsp``
      - 8
      - The cycle after the response is taken
    * - ``lnk_rx_dat``
      - 4
      - The cycle after the beat is taken
+
+A credit is in its output register one edge after its cause: at E1 for a
+response or data beat that the port samples at E0, and one edge after the
+snoop's response (or beat) is in its output register. Credits that fall due
+in one cycle return one a cycle.
 
 After ``rst_n`` is released and the 64-cycle sweep is done, the engine
 returns its initial credits one a cycle on each channel. The link partner
@@ -487,6 +498,8 @@ a dropped message (a protocol error) is still returned.
 A request leaves on ``lnk_tx_req`` only while a transmit request credit is
 held, a snoop response on ``lnk_tx_rsp`` only while a response credit is
 held, and a data beat on ``lnk_tx_dat`` only while a data credit is held.
+A transmit credit that the port samples at E0 is held from E1, so the message
+that it allows can be in the output register at E2.
 Snoop responses never hold up the snoop pipeline, because the engine has room
 for as many waiting responses as it gives request credits. Waiting responses
 leave in the order of their decisions. The data beats of ``RspIFwdM``
@@ -502,14 +515,14 @@ credits allow therefore never has more than eight lines waiting for data.
 NIC port rules
 ==============
 
-``nic_tx_channel``, ``nic_tx_data`` and ``nic_tx_poison`` are held while
-``nic_tx_valid`` is high and ``nic_tx_ready`` is low. H2N messages of one
-channel leave in ring order, and channels that are ready at the same time are
-served in round-robin order. A message leaves its slot, which is then armed
-again, when its delivery takes the slot record read, a few cycles before the
-line reaches ``nic_tx``. The port's output register and skid buffer can hold
-two such messages before the ``nic_tx`` handshake, so a producer write to a
-slot whose message waits there is not an overrun.
+Once ``nic_tx_valid`` is high it stays high, with ``nic_tx_channel``,
+``nic_tx_data`` and ``nic_tx_poison`` held, until the NIC takes the message.
+H2N messages of one channel leave in ring order, and channels that are ready
+at the same time are served in round-robin order. A message leaves its slot,
+which is then armed again, when its delivery takes the slot record read, a few
+cycles before the line reaches ``nic_tx``. The port's output register and skid
+buffer can hold two such messages before the ``nic_tx`` handshake, so a
+producer write to a slot whose message waits there is not an overrun.
 
 The NIC may raise ``nic_rx_valid`` for a channel only while it holds a credit
 for it, and uses one credit per message. ``nic_rx_ready`` is a register, and
@@ -541,9 +554,9 @@ until it ends. That takes several ``hclk`` cycles (about six to ten,
 depending on the phase of the two clocks and on the previous access), and
 the number is not fixed. A ``CHAN_CONFIG`` write that enables or disables
 a ring takes longer, up to about a thousand ``clk`` cycles for a ring of 256
-slots. While the core is in reset or sweeping its channel tables
-(``STATUS.core_ready`` 0), a core register access gets ERROR without reaching
-the core. ``ahb_hrdata`` keeps its last read value after a write or an
+slots. While ``STATUS.core_ready`` is 0 (the core in reset or sweeping its
+channel tables), a core register access gets ERROR without reaching the
+core. ``ahb_hrdata`` keeps its last read value after a write or an
 ERROR.
 
 .. list-table::
@@ -623,13 +636,15 @@ ERROR.
      - core
      - W1C
      - 0x00000000
-     - H2N channels 31:0 whose ring has become armed
+     - H2N channels 31:0 whose ring has become armed, cleared only by
+       writing 1. An enable leaves the bit as it was.
    * - 0x03C
      - ``ARMED_HI``
      - core
      - W1C
      - 0x00000000
-     - H2N channels 63:32
+     - H2N channels 63:32, cleared only by writing 1. An enable leaves the
+       bit as it was.
    * - 0x040
      - ``ERR_PROTOCOL``
      - core
@@ -712,7 +727,8 @@ a core reset every entry reads zero.
      - ``overrun_count``
      - Overruns of the H2N channel since it was enabled, saturating at 255.
        The count follows ``ERR_OVERRUN`` within about 70 cycles. An overrun
-       that finds four others waiting to be added is not added.
+       that finds four waiting to be added, the one being scanned included,
+       is not added.
    * - 27:26
      -
      - Read 0
@@ -722,9 +738,10 @@ its new state, and for an N2H enable once the ring's credits have been
 returned. An enable gets ERROR, and changes nothing, when the channel is
 already enabled, when the ring would pass slot 255, when it overlaps an
 enabled ring of the same direction, or when a slot of the ring is still in
-use. A disable gets ERROR when an H2N slot of the ring is neither ``ARMED``
-nor ``IDLE``, or an N2H slot is not ``FREE``. *ACTON-MCE specification*,
-section Channel configuration, gives the effect of each write.
+use. A disable gets ERROR when an H2N slot of the enabled ring is neither
+``ARMED`` nor ``IDLE``, or an N2H slot is not ``FREE``. *ACTON-MCE
+specification*, section Channel configuration, gives the effect of each
+write.
 
 Interrupt
 ---------
@@ -732,8 +749,9 @@ Interrupt
 An event sets its ``IRQ_STATUS`` bit, and you clear it by writing 1. An event
 in the cycle of the clear wins. ``ahb_irq`` is the OR over the bits set in
 both ``IRQ_STATUS`` and ``IRQ_ENABLE``, registered in ``clk`` and passed into
-``hclk`` through a synchronizer, so it follows a change one ``clk`` and two
-``hclk`` edges later.
+``hclk`` through a synchronizer, so it follows a change of ``IRQ_STATUS`` or
+``IRQ_ENABLE`` at the second ``hclk`` edge after the next ``clk`` edge, or at
+the third, depending on the phase of the clocks.
 
 .. list-table::
    :header-rows: 1
@@ -768,7 +786,8 @@ direction with bit 31 set. The next line written into that direction's slot
 store (an H2N hand-off or an N2H message, never arming data) has the chosen
 data bit flipped after encoding, and with bit 9 set also bit ``bit ^ 1`` of
 the same 64-bit word, which makes the error uncorrectable. Bit 31 clears when
-the flip has been applied, and a read returns the fields as written.
+the flip has been applied, and a read returns the fields as written. A write
+with bit 31 clear cancels an injection that has not been applied.
 
 Slot record
 -----------
@@ -869,8 +888,8 @@ samples the input.
    * - Two overruns in one cycle (a snoop decision and a held snoop whose
        data is written)
      - Both are counted in ``ERR_OVERRUN``, one a cycle. Each is added to
-       its channel's count unless four others already wait for the table
-       scan.
+       its channel's count unless four, the one being scanned included,
+       already wait for the table scan.
    * - A read and a queued write on one macro address
      - The read returns the newest queued data, also for a write presented
        in the same cycle as the read.
@@ -881,7 +900,9 @@ samples the input.
    * - Core reset during a core register access
      - The access ends with ERROR once the fabric side sees ``core_ready``
        fall, unless the core acknowledged it first. A write may have been
-       applied before the reset cleared it.
+       applied before the reset cleared it. ``STATUS.core_ready`` can still
+       read 1 for two ``clk`` edges and three ``hclk`` edges after ``rst_n``
+       is sampled low.
    * - First AHB access after the core reset ends
      - ERROR until ``STATUS.core_ready`` reads 1, then normal.
    * - Fabric reset during an access

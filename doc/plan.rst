@@ -101,10 +101,12 @@ The engine is a caching agent on the link, and the host is the home for every
 slot line. It asks for ownership with ``RdOwn`` (with data) or ``ItoM``
 (without data), and it gives up a clean line with ``Evict``. The home takes a
 line from it with ``SnpInv``, which the engine answers ``RspI`` (line given
-up, no data) or ``RspIFwdM`` (line given up, the data follows with the snoop's
-tag). The home answers a request with ``GO`` (ownership granted, with one data
-beat of the same tag for ``RdOwn``) or ``Retry`` (issue it again). The
-encodings are given in *ACTON-MCE interface*, section Link messages.
+up, no data) or ``RspIFwdM`` (line given up with data). For ``RspIFwdM`` one
+data beat with the snoop's tag goes on ``lnk_tx_dat``, before or after the
+response, because each channel waits only for its own credits. The home
+answers a request with ``GO`` (ownership granted, with one data beat of the
+same tag for ``RdOwn``) or ``Retry`` (issue it again). The encodings are given
+in *ACTON-MCE interface*, section Link messages.
 
 The engine relies on the following rules of the link and the home:
 
@@ -137,6 +139,10 @@ the completed slot, so the tracker needs no channel number, and the channel
 delivers full slots to the NIC in ring order. After delivery the slot is armed
 again, because the engine still owns the line.
 
+The engine takes every ``SnpInv`` of an ``ARMED`` line as a producer write and
+delivers the line as a new message, so the host must never snoop an H2N slot
+line for any other reason, a read of the line included.
+
 A ``SnpInv`` to a full slot is an overrun. The engine sees one only while it
 holds the line with a message in the slot, that is when a snoop finds the slot
 ``FULL`` or ``FULL_P``, or when a snoop held in a hand-off entry (``GO``
@@ -153,8 +159,9 @@ the engine does not own.
 
 The channel's own overrun count in the channel table follows ``ERR_OVERRUN``
 within about 70 cycles, because the channel unit first scans the table for the
-enabled ring that holds the slot. Four overruns can wait for that scan, and one
-that finds four waiting is counted in ``ERR_OVERRUN`` only.
+enabled ring that holds the slot. Four overruns, the one being scanned
+included, can wait for that scan, and one that finds four waiting is counted
+in ``ERR_OVERRUN`` only.
 
 A producer write while the slot is ``FILL_NEED``, or ``FILLING`` with its entry
 still waiting for ``GO``, meets a line that the host holds. It is not an
@@ -534,12 +541,13 @@ refused with an AHB ERROR, and nothing changes, in the cases listed below.
        before the write completes
      - As for H2N, with ``FREE`` for ``IDLE``
    * - Disable, H2N
-     - Every ``ARMED`` slot ``EVICT_NEED``, base and size of the write stored
-       with the enable bit clear, overrun count kept
-     - A slot of the ring is neither ``ARMED`` nor ``IDLE``
+     - Every ``ARMED`` slot of the enabled ring ``EVICT_NEED``, base and size
+       of the write stored with the enable and armed bits clear, overrun
+       count kept
+     - A slot of the enabled ring is neither ``ARMED`` nor ``IDLE``
    * - Disable, N2H
      - Base and size of the write stored with the enable bit clear
-     - A slot of the ring is not ``FREE``
+     - A slot of the enabled ring is not ``FREE``
    * - Disable of a disabled channel
      - Base and size stored, nothing else
      - Never
@@ -1323,9 +1331,10 @@ Core reset alone
 ----------------
 
 ``rst_n`` may be asserted at any time. The reset synchronizer takes the core
-domain into reset within two ``clk`` edges and releases it two edges after
-``rst_n`` rises. Every register has a synchronous reset, because the ASAP7
-scan flops have no asynchronous one, so ``clk`` must run during the reset.
+domain into reset at the first ``clk`` edge that samples ``rst_n`` low and
+releases it two edges after ``rst_n`` rises. Every register has a synchronous
+reset, because the ASAP7 scan flops have no asynchronous one, so ``clk`` must
+run during the reset.
 The reset clears the tracker, every slot state (``IDLE`` or ``FREE``), every
 pointer, queue, counter and core-side register, and then a 64-cycle sweep
 writes zero into every channel table entry of both directions.
