@@ -707,6 +707,7 @@ module acton_channels #(
     logic [7:0]  recheck_slot;
     logic        recheck_pending;
     logic        recheck_live;
+    logic        recheck_held;
     logic        verify_issue;
     logic        event_pending;
     logic [5:0]  event_number;
@@ -804,7 +805,7 @@ module acton_channels #(
     // A line pushed this cycle still counts in flight and not yet in the space
     assign space_free = reads_in_flight < {1'b0, message_space};
     assign deliver = look_valid & space_free & record_read_ready & !read_waiting & !store_queue_full
-                   & !event_pending & !(look_end & (wrap_busy | recheck_valid));
+                   & !event_pending & !(look_end & (wrap_busy | recheck_held));
     assign deliver_wrap = deliver & look_end;
     assign next_full = look_next_full | (complete_full & (complete_number == look_next));
 
@@ -935,9 +936,11 @@ module acton_channels #(
 
     // Check the new head after a wrap
     // The configuration walk can hold the check for a whole ring. Meanwhile
-    // no other ring wraps, so the one check is never overwritten, and the
-    // result is dropped once its channel has been picked or configured,
-    // because the ready bit then follows the channel's own deliveries.
+    // no ring wraps, so the one check is never overwritten, and the result is
+    // dropped once its channel has been picked or configured, because the
+    // ready bit then follows the channel's own deliveries.
+    assign recheck_held = recheck_valid & lookup_config;
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         recheck_valid <= 1'b0;
