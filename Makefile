@@ -11,13 +11,14 @@ RTL_SIM := $(sort $(wildcard rtl/sim/*.sv))
 BENCH := $(sort $(wildcard tb/*.sv))
 SIGNOFF_CONFIG := signoff/acton_mce.toml
 
-.PHONY: help model bench cases synth equiv ci ci-function ci-flow ci-early check-placed check-placed-bad signoff release FORCE
+.PHONY: help model bench bench-channels cases synth equiv ci ci-function ci-flow ci-early check-placed check-placed-bad signoff release FORCE
 FORCE:
 
 help:
 	@echo "make ci          the landing checks (README, Verification)"
 	@echo "make model       protocol models (not in CI)"
 	@echo "make bench       testbench runs in the simulator"
+	@echo "make bench-channels  the channel arbitration and link credit tests alone"
 	@echo "make synth       synthesis at the slow corner"
 	@echo "make place       floorplan, scan, grid and placement"
 	@echo "make gds         clock tree, routing and the GDS"
@@ -61,6 +62,9 @@ cases:
 
 bench:
 	tests/run_bench.sh
+
+bench-channels:
+	tests/run_bench.sh channels
 
 # Landing checks
 ci: ci-function ci-flow check-signoff-status proof-skid-reset proof-record-reset

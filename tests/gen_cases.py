@@ -2,6 +2,7 @@
 # Testbench case generator
 
 import os
+import random
 import re
 import sys
 
@@ -52,6 +53,22 @@ H2N_WINDOW = 0x2_1357_9A00
 N2H_WINDOW = 0x1_2468_AC00
 OUTSIDE_LINE = 0x0_0BAD_1200
 NO_EXPECT = 0xFF
+
+# Cycles within which a lone N2H message must get its credit back
+# A round-robin release returns it about 70 cycles after the NIC sends it.
+LONE_CREDIT_CYCLES = 200
+
+# Ring size of each of the 16 N2H channels of the spread workload
+SPREAD_RING = 5
+
+# Full H2N rings and the window in which each must get 16 deliveries
+ROUND_ROBIN_CHANNELS = [2, 5, 8, 11, 12]
+ROUND_ROBIN_CYCLES = 320
+
+# Configuration turns for each ring size, and the seed of the answer delays
+CONFIG_MESSAGES = 1600
+CONFIG_TURNS = 20
+CONFIG_SEED = 17
 
 
 class Script:
@@ -1474,6 +1491,198 @@ def tracker(script):
     script.counters()
 
 
+# A lone message on a high N2H channel while two lower channels stream
+# The NIC sends on channels 3 and 5 whenever it holds a credit, the home
+# answers after 20 cycles and the consumer reads every line at once. The
+# credit of the lone message on channel 9 must come back within the bound
+# while both streams still run.
+def n2h_lone_release(script):
+    script.step("setup")
+    script.prologue()
+    script.channel(N2H, 3, 0, 8)
+    script.channel(N2H, 5, 8, 8)
+    script.channel(N2H, 9, 100, 1)
+    script.emit("HOST_DELAY", c=20)
+    script.consumer(True)
+    script.emit("RATE", c=1024, d=1024)
+
+    script.step("streams")
+    script.stream_n2h(3, 500)
+    script.stream_n2h(5, 500)
+    script.wait(400)
+
+    script.step("lone message")
+    slot = script.nic_send(9)
+    script.model.publish(slot)
+    script.model.consumer_read(slot)
+    script.wait(LONE_CREDIT_CYCLES)
+    script.emit("CHECK_RELEASED", a=9, c=1)
+
+    script.step("drain")
+    script.quiet()
+    script.emit("CHECK_RELEASED", a=9, c=1)
+    script.emit("CHECK_CREDITS")
+    script.counters()
+
+
+# Workload with its N2H streams spread over 16 channels of five slots
+# The N2H figure must reach 16 bytes/ns, which tests/run_bench.sh checks,
+# because the bench only reports it.
+def n2h_spread_workload(script):
+    script.step("setup")
+    script.prologue()
+    h2n = [(0, 12), (5, 16), (9, 9), (17, 20), (31, 14), (32, 11), (47, 18), (63, 13)]
+    base = 0
+    for number, size in h2n:
+        script.channel(H2N, number, base, size)
+        base += size
+    base = 3
+    for number in range(16):
+        script.channel(N2H, number, base, SPREAD_RING)
+        base += SPREAD_RING
+    script.wait_armed([number for number, _ in h2n])
+
+    script.step("streams")
+    script.emit("RATE", c=300, d=300)
+    script.consumer(True, 6)
+    for number, _ in h2n:
+        script.stream_h2n(number, 540)
+    for number in range(16):
+        script.stream_n2h(number, 270)
+    script.wait(1500)
+    script.emit("MEASURE", a=1)
+    script.step("measuring")
+    script.wait(11000)
+    script.emit("MEASURE", a=0)
+    script.emit("FIGURES")
+
+    script.step("drain")
+    script.quiet(timeout=30000)
+    script.emit("CHECK_CREDITS")
+    script.counters()
+
+
+# Forwarding snoops while the partner holds back response credits
+# The partner spends the engine's response credits on snoops outside both
+# windows and returns none, while data credits keep coming. It then reads
+# sixteen published lines, one every two cycles, each under a request credit.
+# Only eight may go before a response leaves, or the response queue overflows.
+# Note that the host model takes a data beat only after its response, so it
+# reports the beats that leave while their responses wait as errors.
+def forward_credit_stall(script):
+    script.step("setup")
+    script.prologue()
+    script.channel(N2H, 4, 32, 8)
+    script.channel(N2H, 6, 40, 8)
+    script.consumer(False)
+    slots = [script.nic_send(4) for _ in range(8)] + [script.nic_send(6) for _ in range(8)]
+    script.quiet()
+
+    script.step("spend credits")
+    script.emit("CREDIT_STALL", a=1, c=1)
+    for index in range(8):
+        script.raw_snoop(OUTSIDE_LINE + index)
+    script.wait(40)
+
+    script.step("forward reads")
+    for slot in slots:
+        script.read_slot(slot)
+        script.wait(2)
+    script.wait(200)
+    script.emit("CREDIT_STALL", a=1, c=0)
+
+    script.step("drain")
+    script.quiet()
+    for number in (4, 6):
+        script.emit("CHECK_RELEASED", a=number, c=script.model.channels[N2H][number].release)
+    script.emit("CHECK_CREDITS")
+    script.counters()
+
+
+# Five full H2N rings served round robin
+# Every ring is filled while the NIC holds off, then the NIC takes a message
+# every cycle and the producers write each slot again as soon as its message
+# has left, so every head slot stays full. In exact round robin each ring gets
+# its sixteenth delivery by the 80th, about 255 cycles after the NIC starts at
+# one delivery every three cycles. Every slot must be written again within
+# 320 cycles, which hold about 105 deliveries, so each ring must get at least
+# 15 % of them against a fair 20 %.
+def h2n_round_robin(script):
+    script.step("setup")
+    script.prologue()
+    for index, number in enumerate(ROUND_ROBIN_CHANNELS):
+        script.channel(H2N, number, 16 * index, 16)
+    script.wait_armed(ROUND_ROBIN_CHANNELS)
+
+    for delay in (1, 2, 3):
+        script.step(f"full rings {delay}")
+        script.emit("HOST_DELAY", c=delay)
+        script.nic_ready(0)
+        for number in ROUND_ROBIN_CHANNELS:
+            script.stream_h2n(number, 64)
+        script.wait(400)
+        script.mark()
+        script.nic_ready(1)
+
+        # Report the delivery rate of the first window
+        if delay == 1:
+            script.emit("MEASURE", a=1)
+        script.wait(ROUND_ROBIN_CYCLES)
+        if delay == 1:
+            script.emit("MEASURE", a=0)
+            script.emit("FIGURES")
+        for index in range(len(ROUND_ROBIN_CHANNELS)):
+            script.check_run(H2N, 16 * index, 16)
+        script.quiet()
+
+    script.emit("CHECK_CREDITS")
+    script.counters()
+
+
+# Channel configuration writes while a short H2N ring delivers
+# Channel 17 is enabled and disabled over and over, each write answered OKAY,
+# while the producers write the two slots of channel 1 again as soon as their
+# messages have left. Every message must arrive once, in ring order and
+# without poison, and the ring must drain. Between the writes the home answers
+# after a delay drawn afresh every cycle, so that channel 1 wraps at many
+# phases of the walks over channel 17's slots. The ring of 16 keeps the walk
+# on the slot lookup for 16 cycles, and more of the wraps fall inside it.
+def config_during_delivery(script):
+    script.step("setup")
+    script.prologue()
+    script.channel(H2N, 1, 32, 2)
+    script.wait_armed([1])
+    script.emit("RATE", c=512, d=1024)
+    script.stream_h2n(1, CONFIG_MESSAGES)
+    answers = random.Random(CONFIG_SEED)
+
+    def answer_for(cycles):
+        for _ in range(cycles):
+            script.emit("HOST_DELAY", c=answers.randint(1, 4))
+            script.wait(1)
+
+    for size in (6, 16):
+        script.step(f"walks of {size}")
+        for turn in range(CONFIG_TURNS):
+            script.channel(H2N, 17, 198, size)
+            answer_for(36 + turn % 8)
+            script.model.settle_arming(17)
+            script.channel(H2N, 17, 198, size, enable=False)
+            answer_for(10 + turn % 5)
+            script.model.settle_evicts()
+
+    script.step("drain")
+    script.write(ref.REG_ARMED_LO, 1 << 17)
+    script.write(ref.REG_IRQ_STATUS, ref.IRQ_ARMED)
+    script.emit("HOST_DELAY", c=2)
+    script.quiet()
+    script.read(ref.REG_ARMED_LO)
+    script.emit("CHECK_OWNED", a=H2N, b=32, c=2, d=2)
+    script.emit("CHECK_OWNED", a=H2N, b=198, c=16, d=0)
+    script.emit("CHECK_CREDITS")
+    script.counters()
+
+
 # Scan shift with the functional clocks stopped
 def shift(script):
     script.step("shift")
@@ -1493,6 +1702,11 @@ SCENARIOS = [
     ("regs", regs),
     ("tracker", tracker),
     ("shift", shift),
+    ("n2h_lone_release", n2h_lone_release),
+    ("n2h_spread_workload", n2h_spread_workload),
+    ("forward_credit_stall", forward_credit_stall),
+    ("h2n_round_robin", h2n_round_robin),
+    ("config_during_delivery", config_during_delivery),
 ]
 
 
