@@ -131,13 +131,16 @@ check-signoff-status:
 	$(call expect_failure,$(SIGNOFF_STATUS_CASES)/missing,$(SIGNOFF_STATUS) $(SIGNOFF_STATUS_CASES)/missing func=0 shift=0,signoff_status_missing,no verdict line)
 
 # Ports of every bench test against release 1.1, cycle by cycle
-# The clock gates of release 1.2 must leave every port as it was.
+# The clock gates of release 1.2 must leave every port as it was. The channel
+# picks of release 1.3 change the order of deliveries and credits, so the
+# candidate takes the picks of release 1.2 back.
 CYCLE_REFERENCE ?= b894c05
+CYCLE_PICKS = tests/cycle_equal/release_1_2_picks.patch
 
 check-cycle-equal: $(RTL) $(RTL_SIM) $(BENCH)
-	tests/cycle_equal/run.sh $(CYCLE_REFERENCE) $(CHECKS_DIR)/cycle_equal
+	CANDIDATE_PATCH=$(CYCLE_PICKS) tests/cycle_equal/run.sh $(CYCLE_REFERENCE) $(CHECKS_DIR)/cycle_equal
 
 # The slot stores' capture gates held shut must show at the ports
 check-cycle-equal-bad:
-	$(call expect_failure,tests/cases/cycle_equal_gate_shut.patch,CANDIDATE_PATCH=tests/cases/cycle_equal_gate_shut.patch \
+	$(call expect_failure,tests/cases/cycle_equal_gate_shut.patch,CANDIDATE_PATCH="$(CYCLE_PICKS) tests/cases/cycle_equal_gate_shut.patch" \
 	  tests/cycle_equal/run.sh $(CYCLE_REFERENCE) $(CHECKS_DIR)/cycle_equal_bad workload,cycle_equal_bad,DIFFER nic_tx_data)

@@ -48,16 +48,19 @@ if ! git archive "$reference" rtl | tar -x -C "$build/reference_rtl"; then
   echo "FAIL: commit $reference has no rtl"; exit 1
 fi
 
-# Candidate RTL from the working tree, or a patched copy of it for a bad case
+# Candidate RTL from the working tree, or a copy with the patches that
+# CANDIDATE_PATCH lists, in order
 candidate_rtl=rtl
 if [ -n "${CANDIDATE_PATCH:-}" ]; then
   rm -rf "$build/candidate_rtl"
   cp -r rtl "$build/candidate_rtl"
-  if ! patch -s -d "$build/candidate_rtl" -p1 < "$CANDIDATE_PATCH"; then
-    echo "FAIL: $CANDIDATE_PATCH does not apply"; exit 1
-  fi
+  for candidate_patch in $CANDIDATE_PATCH; do
+    if ! patch -s -d "$build/candidate_rtl" -p1 < "$candidate_patch"; then
+      echo "FAIL: $candidate_patch does not apply"; exit 1
+    fi
+    echo "candidate: rtl with $candidate_patch"
+  done
   candidate_rtl=$build/candidate_rtl
-  echo "candidate: rtl with $CANDIDATE_PATCH"
 fi
 
 build_bench() {
