@@ -506,10 +506,9 @@ leave in the order of their decisions. The data beats of ``RspIFwdM``
 responses leave in the order in which their slots are read, which is the
 order of the responses.
 
-The request credit of a snoop that is answered ``RspIFwdM`` returns only
-after its data beat has left on ``lnk_tx_dat``. Every other snoop's credit
-returns when its response leaves. A partner that sends snoops as fast as its
-credits allow therefore never has more than eight lines waiting for data.
+A partner that sends snoops as fast as its credits allow never has more than
+eight responses or eight lines waiting, because a snoop answered ``RspIFwdM``
+keeps its request credit until both its response and its data beat have left.
 
 
 NIC port rules

@@ -562,7 +562,8 @@ ring size again.
 
 The armed bit is set by a walk that visits the ring's slots in order and
 waits at each one until it has left ``ARM_NEED`` and ``ARMING``. The walk
-serves one channel at a time.
+serves one channel at a time, in round-robin order from the channel above
+the one served last.
 
 Protocol errors
 ---------------
@@ -773,8 +774,8 @@ H2N delivery
 ------------
 
 A channel's ready bit is set when the slot at its ``head`` becomes ``FULL``,
-``FULL_P``, ``OVER`` or ``OVER_P``. A round-robin pick over the ready bits
-chooses a channel, and the next stage registers its ``head`` slot number. The
+``FULL_P``, ``OVER`` or ``OVER_P``. A round-robin pick over the ready bits,
+from the channel above the one picked last, chooses a channel, and the next stage registers its ``head`` slot number. The
 delivery goes ahead once the record port takes a read, the NIC port has room
 for the line beyond the reads already in flight and the slot store's write
 queue is not full. It reads the slot record at once and the slot store one
@@ -803,7 +804,8 @@ intake waits for that read.
 When a read-out frees the slot at a channel's release pointer, the release
 logic checks that slot, advances the pointer by one and returns one credit on
 ``nic_rx_credit_valid``, then checks the next slot, until it finds a slot that
-is not free or reaches ``tail``. One channel is served at a time. The release
+is not free or reaches ``tail``. One channel is served at a time, in
+round-robin order from the channel above the one served last. The release
 logic takes the ring's fill in the cycle in which it looks up the slot,
 because a ``tail`` that moves later can only cover slots whose credits are
 still out. A release that wraps waits while the channel's intake is busy. The
@@ -992,8 +994,9 @@ Link credits and queues
      - Reason
    * - ``lnk_rx_req``
      - 8
-     - A credit returns the cycle after the snoop's response leaves, about
-       six cycles after the snoop. 0.5 snoops a cycle need about four, and
+     - A credit returns the cycle after the snoop's response leaves (for
+       ``RspIFwdM`` after its data beat too), about six cycles after the
+       snoop. 0.5 snoops a cycle need about four, and
        eight leave room for held snoops and a burst.
    * - ``lnk_rx_rsp``
      - 8
@@ -1097,7 +1100,9 @@ synchronizer. ``rst_n`` enters through a synchronizer of its own.
 Every macro wrapper gates the macro's clock with its chip enable, because the
 macro's clock pin alone draws 2.7 pJ a cycle in its Liberty model, and from
 release 1.2 the wide register banks that hold their value in most cycles are
-gated too (next section). ``scan_en`` is the test enable of every gate.
+gated too (next section). ``scan_en`` is the test enable of every register
+gate. A macro gate has its test enable low and takes the chip enable with
+``scan_en`` masked, so every macro clock stops while scan shifts.
 
 Clock gating
 ------------
