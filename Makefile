@@ -11,7 +11,7 @@ RTL_SIM := $(sort $(wildcard rtl/sim/*.sv))
 BENCH := $(sort $(wildcard tb/*.sv))
 SIGNOFF_CONFIG := signoff/acton_mce.toml
 
-.PHONY: help model bench bench-channels cases synth equiv ci ci-function ci-flow ci-early check-placed check-placed-bad signoff release FORCE
+.PHONY: help model bench bench-channels cases synth equiv ci ci-function ci-channels ci-flow ci-early check-placed check-placed-bad signoff release FORCE
 FORCE:
 
 help:
@@ -67,7 +67,13 @@ bench-channels:
 	tests/run_bench.sh channels
 
 # Landing checks
-ci: ci-function ci-flow check-signoff-status proof-skid-reset proof-record-reset
+# ci-channels leaves out forward_credit_stall, which fails on every RTL
+# because the host model takes no RspIFwdM data beat ahead of its response.
+ci: ci-function ci-flow ci-channels check-signoff-status proof-skid-reset proof-record-reset
+
+ci-channels:
+	BENCH_BUILD=$(BUILD)/bench-ci tests/run_bench.sh n2h_lone_release n2h_spread_workload h2n_round_robin \
+	  config_during_delivery
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci-function
