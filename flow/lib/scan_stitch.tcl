@@ -203,10 +203,12 @@ foreach inst [$block getInsts] {
   }
 
   # Find the flop of its own synchronizer behind the reset logic and buffers
+  # Placement can put a chain of inverters between the stages, so the search
+  # goes 16 cells deep.
   set sync_prefix [string range [$inst getName] 0 [string last . [$inst getName]]]
   set nets [list [[$inst findITerm QN] getNet]]
   set found {}
-  for {set depth 0} {$depth < 6 && [llength $nets]} {incr depth} {
+  for {set depth 0} {$depth < 16 && [llength $nets]} {incr depth} {
     set next {}
     foreach net $nets {
       if {$net eq "NULL"} {
