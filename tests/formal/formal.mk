@@ -3,11 +3,15 @@
 FORMAL_DIR := $(BUILD)/formal
 
 .PHONY: proof-readout proof-delivery-reset proof-delivery-reset-bad proof-skid-reset proof-skid-reset-bad \
-  proof-record-reset proof-record-reset-bad
+  proof-record-reset proof-record-reset-bad proof-link-credit proof-link-credit-bad
 
 # N2H read-out pop rule
 proof-readout:
 	tests/formal/readout/run.sh $(FORMAL_DIR)/readout
+
+# Link request credits and the response queue bound
+proof-link-credit:
+	tests/formal/link_credit/run.sh $(FORMAL_DIR)/link_credit
 
 # No H2N delivery in the cycle after a core reset edge
 proof-delivery-reset:
@@ -28,3 +32,6 @@ proof-skid-reset-bad:
 
 proof-record-reset-bad:
 	tests/formal/record_reset/run.sh $(FORMAL_DIR)/record_reset bad
+
+proof-link-credit-bad:
+	tests/formal/link_credit/run.sh $(FORMAL_DIR)/link_credit bad
