@@ -29,6 +29,7 @@ help:
 	@echo "make release     both sign-off runs with the release bars, after make signoff"
 	@echo "make proof-readout  proof of the N2H read-out's pop rule"
 	@echo "make proof-skid-reset proof-record-reset  proofs that two lost resets change nothing at the ports"
+	@echo "make proof-link-credit  proof of the link port's request credit rule"
 
 # Content stamp of a stage's inputs
 # A stage reruns when the content of its inputs changes, not their dates.
@@ -69,7 +70,7 @@ bench-channels:
 # Landing checks
 # ci-channels leaves out forward_credit_stall, which fails on every RTL
 # because the host model takes no RspIFwdM data beat ahead of its response.
-ci: ci-function ci-flow ci-channels check-signoff-status proof-skid-reset proof-record-reset
+ci: ci-function ci-flow ci-channels check-signoff-status proof-skid-reset proof-record-reset proof-link-credit
 
 ci-channels:
 	BENCH_BUILD=$(BUILD)/bench-ci tests/run_bench.sh n2h_lone_release n2h_spread_workload h2n_round_robin \
@@ -123,7 +124,7 @@ SIGNOFF_RUNS = SIGNOFF_FIRST=func SIGNOFF_SECOND=shift \
   SIGNOFF_SECOND_AFTER=$(SIGNOFF_SECOND_AFTER) SIGNOFF_MEMORY_GB=$(SIGNOFF_MEMORY_GB)
 
 signoff: gds $(PNR_DIR)/power_sources.toml checks checks-bad check-floorplan check-floorplan-bad proof-readout \
-  proof-skid-reset proof-record-reset check-signoff-status
+  proof-skid-reset proof-record-reset proof-link-credit check-signoff-status
 	$(SIGNOFF_RUNS) SIGNOFF_RECORD=1 flow/signoff_runs.sh $(SIGNOFF_CONFIG) $(BUILD)/signoff
 	$(MAKE) check-sram-power
 
