@@ -142,3 +142,10 @@ few report lines. The sign-off command keeps its own figures in
        nothing open, every figure equal to signoff-6; the four view reports
        written from its runs
      - `release-3.rst <release-3.rst>`_
+   * - channels-1
+     - 20da639, 196366b
+     - Four functional defects of release 1.2 shown by new bench tests that
+       fail on its RTL and pass on the mended RTL, but for
+       ``forward_credit_stall``, which the host model cannot pass; only the
+       three channel picks change the ports of the earlier tests
+     - `channels-1.rst <channels-1.rst>`_
