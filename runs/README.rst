@@ -149,3 +149,10 @@ few report lines. The sign-off command keeps its own figures in
        ``forward_credit_stall``, which the host model cannot pass; only the
        three channel picks change the ports of the earlier tests
      - `channels-1.rst <channels-1.rst>`_
+   * - record-1
+     - 20da639, 0ba4d81, f99b667
+     - Layout of release 1.3 after the scan stitch searched deeper for the
+       reset synchronizer's second stage; every check and proof passed, and
+       twelve figures of each variant were recorded (power 71.15 mW in func,
+       18.21 mW in shift, the SRAMs 1.82 mW of it, against 5.55 mW before)
+     - `record-1.rst <record-1.rst>`_
