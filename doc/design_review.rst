@@ -24,6 +24,11 @@ runs of run signoff-5 (``make signoff`` from a clean checkout of commit
 b894c05) and again with the release bars by run release-2 on the same build.
 All four runs passed, both IR-drop variants included (see the README).
 
+F1 to F5 were found in release 1.2 after its sign-off, each as a failure at
+the ports under legal traffic, and release 1.3 mends them. Their status is
+that of the RTL of commit 20da639 and the build of run record-1, run again
+with the release bars by run release-4.
+
 G1 to G5 come from a review of the plan's clock gating for release 1.2,
 made before its RTL from the requirements and the plan alone, by working
 ordinary operation, resets, mode changes and the budgets through it. Their
@@ -378,3 +383,51 @@ command, because that gate keeps its hold multiplexers (G3).
      - port budget timing and port-register skew (sign-off clocks group);
        ``make check-floorplan``
      - passes: port-register skew 20.3 ps at SS, port budgets met (run signoff-6)
+   * - F1
+     - The N2H credit release picks the lowest pending channel, and a busy
+       channel sets its pending bit again with each release, so higher
+       channels get no credit while lower ones run. Over 16 channels N2H
+       fell to 13.6 bytes/ns.
+     - major
+     - The release pick and the arming walk's pick start above the channel
+       picked last.
+     - ``n2h_lone_release``, ``n2h_spread_workload`` (both fail on release
+       1.2)
+     - passes (16.53 bytes/ns over 16 channels, run channels-1)
+   * - F2
+     - A ``RspIFwdM`` snoop's request credit returns on its data beat alone.
+       With response credits withheld, a partner that snoops with each
+       returned credit overflows the response queue, and responses are lost.
+     - major
+     - The credit returns once both the response and the beat have left,
+       matched by count.
+     - ``make proof-link-credit`` (the release 1.2 credit return refuted);
+       ``forward_credit_stall``, which the host model cannot pass
+     - proved; the bench test fails on every RTL (listed in the README)
+   * - F3
+     - After an H2N pick from the masked copy of the ready bits, the next
+       mask is all ones, so the round robin becomes a fixed priority. One of
+       five full rings got no delivery.
+     - major
+     - The next mask is the prefix within the copy that gave the pick.
+     - ``h2n_round_robin`` (fails on release 1.2)
+     - passes (run channels-1)
+   * - F4
+     - A head recheck after a wrap, held while a configuration walk has the
+       slot lookup port, sets the ready bit after the channel has delivered
+       the slot, which then leaves a second time with poison. A second wrap
+       could overwrite a held recheck.
+     - major
+     - The recheck is dropped once its channel has been picked or
+       configured since the wrap, and no ring wraps while the walk holds it.
+     - ``config_during_delivery`` (fails on release 1.2)
+     - passes (run channels-1)
+   * - F5
+     - Every SRAM clock gate takes ``scan_en`` as its test enable, so every
+       macro clock toggles on its group's shift clock, 0.27 mW a macro.
+     - minor
+     - The macro gates have a low test enable and take the chip enable with
+       ``scan_en`` masked.
+     - sign-off power in shift, by macro
+     - 0.129 to 0.131 mW a macro, of which 0.1289 mW is Liberty leakage
+       (run record-1)

@@ -58,8 +58,8 @@ Tests
    * - ``h2n_round_robin``
      - Five full H2N rings of 16 slots, the NIC taking a message every cycle
        and each slot written again as its message leaves. Every slot must be
-       requested again within 320 cycles, in three rounds with the home
-       answering after 0, 1 and 2 cycles.
+       requested again within 320 cycles, in three rounds with three home
+       delays.
      - FAIL: 90 errors, such as ``no request for slot 50 since the mark``
      - PASS
    * - ``config_during_delivery``
