@@ -775,7 +775,8 @@ H2N delivery
 
 A channel's ready bit is set when the slot at its ``head`` becomes ``FULL``,
 ``FULL_P``, ``OVER`` or ``OVER_P``. A round-robin pick over the ready bits,
-from the channel above the one picked last, chooses a channel, and the next stage registers its ``head`` slot number. The
+from the channel above the one picked last, chooses a channel, and the next
+stage registers its ``head`` slot number. The
 delivery goes ahead once the record port takes a read, the NIC port has room
 for the line beyond the reads already in flight and the slot store's write
 queue is not full. It reads the slot record at once and the slot store one
@@ -1011,7 +1012,8 @@ The response queue behind the response output register holds ten entries.
 Every snoop holds a request credit until its response leaves the port, held
 snoops included, so at most eight responses can wait and the queue never
 fills. A snoop answered ``RspIFwdM`` keeps its credit until its data beat has
-left too, so at most eight lines are in the read-out at once. Snoop responses therefore never stall the snoop pipeline. The transmit
+left too, so at most eight lines are in the read-out at once. Snoop responses
+therefore never stall the snoop pipeline. The transmit
 data buffer holds four lines, enough for 0.25 ``RspIFwdM`` lines a cycle over a
 credit loop of up to 16 cycles. The engine counts up to 63 transmit credits a
 channel.
@@ -1325,12 +1327,12 @@ the tester changes it only while the clocks are stopped.
    * - Figure
      - Value
    * - Scan flops
-     - 22,255 in 32 chains (run signoff-6)
+     - 22,389 in 32 chains (run record-1)
    * - Longest and shortest chain
-     - 696 and 695 flops (run signoff-6)
+     - 703 and 696 flops (run record-1)
    * - Clock units
-     - 166 register gate branches, 14 SRAM gates and 7,849 ungated flops
-       (run signoff-6)
+     - 166 register gate branches, 14 SRAM gates and 7,919 ungated flops
+       (run record-1)
 
 Core reset alone
 ----------------
@@ -1593,12 +1595,12 @@ Liberty power at the workload. In the functional case each figure is therefore
 the required power less the Liberty share that run full-2 measured (2.726,
 1.236, 0.258 and 0.330 mW for the four sizes), so that each macro counts at its
 required 4, 2.5, 1.5 or 0.6 mW, within a few percent that follow its own
-activity. In shift the limits give no figure, because each macro's Liberty
-power at the shift workload already exceeds the 0.05 mW required. Sign-off
-then counts that Liberty power alone, 0.396 to 0.397 mW for each of the four
-sizes and 5.55 mW for all fourteen, against 0.70 mW required (runs
-signoff-5 and signoff-6), so the shift analysis counts 4.85 mW more SRAM
-power than specified and its drop is an upper bound.
+activity. In shift the macro clock gates stay shut, and the limits give no
+figure, because each macro's Liberty leakage alone, 0.129 mW, already exceeds
+the 0.05 mW required. Sign-off then counts that Liberty power alone, 0.129 to
+0.131 mW for each macro and 1.82 mW for all fourteen, against 0.70 mW
+required (run record-1), so the shift analysis counts 1.12 mW more SRAM power
+than specified and its drop is an upper bound.
 
 .. list-table::
    :header-rows: 1
@@ -1608,24 +1610,26 @@ power than specified and its drop is an upper bound.
      - Functional
      - Shift
    * - Total power
-     - 70.05 mW (run signoff-6)
-     - 21.16 mW (run signoff-6)
+     - 71.15 mW (run record-1)
+     - 18.21 mW (run record-1)
    * - SRAM power counted
-     - 41.10 mW (run signoff-6)
-     - 5.55 mW (run signoff-6)
+     - 41.03 mW (run record-1)
+     - 1.82 mW (run record-1)
    * - Worst static drop, VDD
-     - 1.23% (run signoff-6)
-     - 0.40% (run signoff-6)
+     - 1.39% (run release-4)
+     - 0.26% (run release-4)
    * - Worst static drop, VSS
-     - 1.04% (run signoff-6)
-     - 0.40% (run signoff-6)
+     - 1.05% (run release-4)
+     - 0.28% (run release-4)
 
 Power by group and unit
 -----------------------
 
 The clock gates of release 1.2 (Clock gating) took the functional power at TT
 from 89.82 mW to 70.05 mW on the same workload, against a target of at most
-80.0 mW. The groups are sign-off's own figures. Sequential power is that of
+80.0 mW. Release 1.3 counts 71.15 mW (run record-1), with a larger clock
+tree and more hold buffers in its layout. The groups are sign-off's own
+figures. Sequential power is that of
 the flops, clock power that of the clock tree and its gates.
 
 .. list-table::
@@ -1706,7 +1710,8 @@ named load. Clock tree buffers are counted apart, and the SRAMs are left out.
      - 48.52 mW
      - 28.94 mW
 
-The tables themselves are in ``runs/signoff-6/``. The NIC port and the
+The tables themselves are in ``runs/signoff-6/``, and that of release 1.3 is
+in ``runs/record-1/``. The NIC port and the
 tracker's snoop-written fields stay ungated, and they now take the largest
 share of the flops' power.
 
@@ -1761,10 +1766,10 @@ A register gate's enable is captured at the gate's clock pin, ahead of the
 edge at its flops by the gate and the subtree below it, so its setup slack is
 reported apart from the data paths after placement, global route, routing
 and the final stage (``build/pnr/reports/*_clock_gates.rpt``). On the layout
-of release 1.2 the worst enable slack at SS is +166.0 ps after placement,
-+70.5 ps after global route and +95.5 ps after routing, at a slot-state gate
-of the N2H slot table (run gating-1, trial 3, whose layout run signoff-6
-rebuilt byte for byte).
+of release 1.3 the worst enable slack at SS is +223.8 ps after placement,
+at a slot-state gate of the N2H slot table, and after global route and
+routing it is +87.2 ps and +126.8 ps, at an entry gate of the H2N slot store
+(run record-1).
 
 The SS timing after placement, with scan flops, clock gates, 5% OCV and
 uncertainty, is brought within 5% of the period in the RTL before the first
