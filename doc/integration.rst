@@ -11,19 +11,23 @@ time and test them at the chip top. The behaviour behind the ports is given in
 *ACTON-MCE specification* and the ports and registers in *ACTON-MCE
 interface*.
 
-Release 1.2 (commit 2576019) is the release to integrate. It gates the
-clocks of the wide register banks and keeps every port's cycle behaviour,
-pins, outline and bumps of release 1.1. Its ``make signoff`` (run
-signoff-6, from a clean checkout of commit 2576019) and its ``make
-release`` on the same build (run release-3) passed in both IR-drop
-variants, the second with the release bars, at 70.05 mW at TT in func
-against 89.8 mW. The hand-off views of release 1.2 were built from the
-same final database. The power, IR-drop, clock and sign-off figures below
-are those of release 1.2, and give release 1.1 beside them where they
-changed; every table names its run.
+Release 1.3 (commit fc644b4) mends four defects of the channel unit and the
+link port that release 1.2 showed under legal traffic, and it stops every SRAM
+clock in scan shift. It keeps the pins, outline and bumps of release 1.2. The
+ports behave as in release 1.2, except that channels are served in round-robin
+order, that a ring's delivery no longer repeats a slot while a configuration
+runs, and that the request credit of a ``RspIFwdM`` snoop waits for its
+response as well as its beat. Its layout, checks and recorded figures come
+from run record-1. Its ``make release`` on the same build (run release-4)
+passed every group in both IR-drop variants but the record of figures, which
+held one count of release 1.2, so release 1.3 is not yet signed off, and
+release 1.2 is the last signed-off release. The hand-off views of release 1.3
+were built from the same final database. The power, IR-drop, clock and
+sign-off figures below are those of release 1.3, and give release 1.2 beside
+them where they changed; every table names its run.
 
-Release 1.1 (commit b894c05) was signed off by runs signoff-5 and release-2,
-with a layout byte-identical to that of release 1.0 (run release-1).
+Release 1.2 (commit 2576019) was signed off by runs signoff-6 and release-3,
+and release 1.1 (commit b894c05) by runs signoff-5 and release-2.
 
 
 Hand-off views
@@ -284,45 +288,45 @@ block uses is 1.25 times the measured drop.
      - func VSS
      - shift VDD
      - shift VSS
-   * - Measured drop, release 1.1 (signoff-5)
-     - 1.62%
-     - 1.39%
-     - 0.40%
-     - 0.40%
    * - Measured drop, release 1.2 (signoff-6)
      - 1.23%
      - 1.04%
      - 0.40%
      - 0.40%
-   * - Block's share at 1.25 times the power, release 1.2
-     - 1.54%
-     - 1.30%
-     - 0.50%
-     - 0.50%
-   * - Left of 3% for the levels above the bump, release 1.2
-     - 1.46% (10.2 mV)
-     - 1.70% (11.9 mV)
-     - 2.50% (17.5 mV)
-     - 2.50% (17.5 mV)
+   * - Measured drop, release 1.3 (release-4)
+     - 1.39%
+     - 1.05%
+     - 0.26%
+     - 0.28%
+   * - Block's share at 1.25 times the power, release 1.3
+     - 1.74%
+     - 1.31%
+     - 0.33%
+     - 0.34%
+   * - Left of 3% for the levels above the bump, release 1.3
+     - 1.26% (8.8 mV)
+     - 1.69% (11.8 mV)
+     - 2.67% (18.7 mV)
+     - 2.66% (18.6 mV)
 
-In release 1.1 the worst functional drop lay at (151.0, 108.3) um on VDD
-and at (236.0, 72.4) um on VSS, in the clock trees of the fourth shift group,
-at 89.8 mW counted at TT. Release 1.2 gates the clocks of the wide register
-banks, and its functional power counted at TT is 70.05 mW, of which 41.10 mW
-in the SRAMs: their own Liberty power and the macro power that sign-off adds,
-so that each SRAM counts at its required full-rate power. Budget the chip's
-supply for release 1.2 with these figures.
+In release 1.3 the worst functional drop lies at (118.2, 183.9) um on VDD, at
+the clock gate of the H2N store's check SRAM, and at (151.4, 109.6) um on VSS,
+at a clock buffer of the fourth shift group, at 71.15 mW counted
+at TT (70.05 mW in release 1.2), of which 41.03 mW in the SRAMs: their own
+Liberty power and the macro power that sign-off adds, so that each SRAM
+counts at its required full-rate power. Budget the chip's supply for release
+1.3 with these figures.
 
-The worst shift drop of release 1.1 lay at the H2N channel table SRAM, near
-(104.1, 89.3) um on both rails. The shift power counted was 21.06 mW at TT
-over the shift workload in release 1.1 and 21.16 mW in release 1.2, of which
-5.55 mW in the SRAMs in both. In shift the limits add nothing to
-the SRAMs, so each counts at its own Liberty power at the shift workload,
-0.396 to 0.397 mW for each of the four sizes, against the 0.05 mW that the
-requirements give it (0.70 mW for all 14). The shift column therefore counts
-4.85 mW more than specified and is an upper bound. With release 1.2 the
-levels above the bump have at least 1.46% of VDD and 1.70% of VSS in func,
-and 2.50% of each in shift.
+The worst shift drop lies at (15.3, 77.0) um on VDD and (215.2, 10.3) um on
+VSS. The shift power counted is 18.21 mW at
+TT over the shift workload (21.16 mW in release 1.2), of which 1.82 mW in the
+SRAMs (5.55 mW). The SRAM clocks stop in shift, and each SRAM counts at its
+own Liberty power, 0.129 to 0.131 mW, nearly all of it the leakage of its
+model, against the 0.05 mW that the requirements give it (0.70 mW for all
+14). The shift column therefore counts 1.12 mW more than specified and is an
+upper bound. With release 1.3 the levels above the bump have at least
+1.26% of VDD and 1.69% of VSS in func, and 2.66% of each in
+shift.
 
 
 Clocks
@@ -361,60 +365,59 @@ Each flop takes its clock through its group's multiplexer, ``clk`` or
 Capture therefore runs on the core clock root with ``scan_mode`` and
 ``scan_en`` low, and it is timed in the functional mode.
 
-.. list-table:: Clock arrival at the register and SRAM clock pins, from the port (``make check-clock-tree``; release 1.2 on the build of run signoff-6, release 1.1 on that of run signoff-3)
+.. list-table:: Clock arrival at the register and SRAM clock pins, from the port (``make check-clock-tree``; release 1.3 on the build of run record-1, release 1.2 on that of run signoff-6)
    :header-rows: 1
    :widths: 24 10 22 22 22
 
    * - Clock
      - Corner
-     - Mean (release 1.1)
-     - Latest (release 1.1)
-     - Skew (release 1.1)
+     - Mean (release 1.2)
+     - Latest (release 1.2)
+     - Skew (release 1.2)
    * - ``clk``
      - SS
-     - 379.3 ps (354.9)
-     - 400.4 ps (368.3)
-     - 170.2 ps (46.2)
+     - 373.3 ps (379.3)
+     - 398.3 ps (400.4)
+     - 140.4 ps (170.2)
    * - ``clk``
      - FF
-     - 236.5 ps (223.5)
-     - 249.6 ps (239.8)
-     - 108.7 ps (38.3)
+     - 233.7 ps (236.5)
+     - 253.2 ps (249.6)
+     - 90.4 ps (108.7)
    * - ``hclk``
      - SS
-     - 219.9 ps (199.9)
-     - 225.6 ps (200.6)
-     - 11.4 ps (1.3)
+     - 175.0 ps (219.9)
+     - 181.4 ps (225.6)
+     - 8.8 ps (11.4)
    * - ``hclk``
      - FF
-     - 141.1 ps (127.9)
-     - 144.3 ps (128.6)
-     - 6.1 ps (1.5)
+     - 105.8 ps (141.1)
+     - 119.1 ps (144.3)
+     - 16.3 ps (6.1)
    * - ``shift_clk0`` to ``shift_clk3``
      - SS
-     - 319.6 to 386.9 ps (275.2 to 354.6)
-     - 334.2 to 408.1 ps (286.1 to 372.1)
-     - 108.3 to 168.9 ps (32.0 to 124.0)
+     - 308.8 to 376.5 ps (319.6 to 386.9)
+     - 325.0 to 403.0 ps (334.2 to 408.1)
+     - 32.5 to 175.8 ps (108.3 to 168.9)
    * - ``shift_clk0`` to ``shift_clk3``
      - FF
-     - 198.3 to 245.2 ps (171.1 to 225.7)
-     - 207.9 to 256.2 ps (180.3 to 242.4)
-     - 68.6 to 108.5 ps (25.9 to 82.8)
+     - 192.1 to 241.0 ps (198.3 to 245.2)
+     - 205.0 to 257.2 ps (207.9 to 256.2)
+     - 24.1 to 105.8 ps (68.6 to 108.5)
 
-In release 1.2 the register clock gates add a level to the gated branches,
-and every mean arrival in the table is later than in release 1.1 (``clk``
-by 24.4 ps at SS and 13.0 ps at FF). The flow hangs some SRAM clock
-gates higher in their group's tree than the register leaves: the earliest
-sinks of ``clk`` are the N2H store's SRAMs (``g_data_macro[2]`` at 230.2 ps
-at SS), and they set the skew of 170.2 ps. In the groups of
-``shift_clk1`` and ``shift_clk2``, whose SRAMs hang lower, ``clk`` skew at
-SS is 37.5 and 39.5 ps. Sign-off times the SRAM paths with these arrivals,
-and they pass. In release 1.1 every SRAM clock gate of a group hung at the
-same depth as the group's register leaves. ``shift_clk1`` holds the 91
-fabric-side flops too, whose ``hclk`` tree is shorter. At the port
-registers alone the skew at SS is 20.3 ps for ``clk`` (limit 50 ps), 7.9 ps
-for ``hclk`` and at most 115.6 ps for the shift clocks (limit 500 ps) in
-run signoff-6, against 15.5 ps, 0.6 ps and 97.8 ps in run signoff-5.
+The register clock gates add a level to the gated branches. The flow hangs
+some SRAM clock gates higher in their group's tree than the register leaves,
+so the earliest sink of ``clk`` is the N2H store's check SRAM (257.9 ps at
+SS) and the latest an N2H data SRAM (``g_data_macro[3]`` at 398.3 ps), and
+the two set the skew of 140.4 ps. In the groups of ``shift_clk1`` and
+``shift_clk2``, ``clk`` skew at SS is 34.3 and 32.5 ps. Sign-off times the
+SRAM paths with these arrivals, and they pass. The groups of ``shift_clk0``
+and ``shift_clk1`` hold the 91 fabric-side flops too (81 and 10), whose
+``hclk`` tree is shorter, and these are their earliest sinks in shift. At the
+port registers alone the skew at SS is 11.8 ps for ``clk`` (limit 50 ps),
+8.0 ps for ``hclk`` and at most 145.4 ps for the shift clocks (limit
+500 ps) in run release-4, against 20.3 ps, 7.9 ps and 115.6 ps in run
+signoff-6.
 
 
 Resets
@@ -562,12 +565,11 @@ that edge, and must have no negative hold at zero minimum delay.
      -
      -
 
-The minimum external delay is zero. In release 1.2 (run release-3) the
-worst setup path at TT and FF runs from ``nic_tx_ready`` into the NIC output
-register, and at SS it lies inside the H2N slot store, from a capture
-register to a response register (+41.4 ps), with ``nic_tx_ready`` next
-(+49.1 ps). In release 1.1 the worst path at SS lay inside the N2H slot
-table.
+The minimum external delay is zero. In release 1.3 (runs record-1 and
+release-4) the worst setup path at TT and FF runs from ``nic_tx_ready`` into
+the NIC output register, and at SS it lies inside the N2H slot store, from a
+capture register to a response register (+38.7 ps). In release 1.2 the worst
+path at SS lay inside the H2N slot store (+41.4 ps).
 
 .. list-table::
    :header-rows: 1
@@ -577,15 +579,15 @@ table.
      - Value
      - Run
    * - Worst output hold slack, func at FF
-     - +55.9 ps, ``nic_rx_credit_channel[4]`` (release 1.1: +62.4 ps,
-       ``lnk_tx_req_valid``)
-     - release-3 (signoff-5)
+     - +50.3 ps, ``lnk_tx_req_addr[30]`` (release 1.2: +55.9 ps,
+       ``nic_rx_credit_channel[4]``)
+     - record-1 (release-3)
    * - Mean clock arrival at the port registers, ``clk`` at SS and FF
-     - 356.2 ps and 223.9 ps (release 1.1: 332.2 ps and 210.9 ps)
-     - release-3 (signoff-5)
+     - 350.6 ps and 221.0 ps (release 1.2: 356.2 ps and 223.9 ps)
+     - release-4 (release-3)
    * - Mean clock arrival at the port registers, ``hclk`` at SS and FF
-     - 211.5 ps and 137.7 ps (release 1.1: 193.6 ps and 125.8 ps)
-     - release-3 (signoff-5)
+     - 165.9 ps and 100.5 ps (release 1.2: 211.5 ps and 137.7 ps)
+     - release-4 (release-3)
 
 The block's own hold margin at FF is small (see Sign-off figures), so check
 hold across the boundary with the fast views, or flat with the routed netlist
@@ -631,26 +633,20 @@ is zero in every mode and corner.
      - Value
      - Run
    * - Setup slack at SS, TT and FF, func
-     - +41.4, +173.5, +233.9 ps (release 1.1: +51.2, +184.1, +243.5 ps)
-     - signoff-6 and release-3 (signoff-5)
+     - +38.7, +194.9, +248.7 ps (release 1.2: +41.4, +173.5, +233.9 ps)
+     - record-1 and release-4 (signoff-6)
    * - Setup slack at SS, TT and FF, shift
-     - +678.8, +877.7, +933.0 ps (release 1.1: +752.1, +909.1, +933.3 ps)
-     - signoff-6 and release-3 (signoff-5)
+     - +639.1, +753.0, +820.1 ps (release 1.2: +678.8, +877.7, +933.0 ps)
+     - record-1 and release-4 (signoff-6)
    * - Hold slack at SS, TT and FF, func
-     - +26.6, +17.0, +7.1 ps (release 1.1: +24.2, +16.1, +9.3 ps)
-     - signoff-6 and release-3 (signoff-5)
+     - +26.0, +15.8, +9.3 ps (release 1.2: +26.6, +17.0, +7.1 ps)
+     - record-1 and release-4 (signoff-6)
    * - Hold slack at SS, TT and FF, shift
-     - +26.6, +17.0, +9.6 ps (release 1.1: +24.2, +16.1, +9.3 ps)
-     - signoff-6 and release-3 (signoff-5)
-   * - Verdict, ``ir=func``
-     - SIGNOFF PASS (29 groups passed)
-     - signoff-6 (signoff-5 for release 1.1)
-   * - Verdict, ``ir=shift``
-     - SIGNOFF PASS (29 groups passed)
-     - signoff-6 (signoff-5 for release 1.1)
+     - +26.0, +15.8, +8.3 ps (release 1.2: +26.6, +17.0, +9.6 ps)
+     - record-1 and release-4 (signoff-6)
    * - Verdict with the release bars, ``ir=func``
-     - SIGNOFF PASS (30 groups passed, goals and record included)
-     - release-3 (release-2 for release 1.1)
+     - SIGNOFF FAIL (29 groups passed, ``record`` failed)
+     - release-4 (release-3 for release 1.2)
    * - Verdict with the release bars, ``ir=shift``
-     - SIGNOFF PASS (30 groups passed, goals and record included)
-     - release-3 (release-2 for release 1.1)
+     - SIGNOFF FAIL (29 groups passed, ``record`` failed)
+     - release-4 (release-3 for release 1.2)

@@ -156,3 +156,10 @@ few report lines. The sign-off command keeps its own figures in
        twelve figures of each variant were recorded (power 71.15 mW in func,
        18.21 mW in shift, the SRAMs 1.82 mW of it, against 5.55 mW before)
      - `record-1.rst <record-1.rst>`_
+   * - release-4
+     - fc644b4
+     - ``make release`` on the build of record-1 in 3 hours 13 minutes,
+       release 1.3: every group passed in both variants but ``record``,
+       which compares the excepted endpoint count exactly and found the
+       count of release 1.2 there, so release 1.3 is not signed off
+     - `release-4.rst <release-4.rst>`_
