@@ -83,8 +83,8 @@ shift rows were copied from the second clone's record into
 ``runs/signoff.csv``. A first attempt that also named the ``constrained`` and
 ``exceptions`` groups was stopped after 41 minutes, because they wait on the
 port-by-port timing audit, which takes hours in shift, so the endpoint and
-exception counts keep the values of release 1.2. The release runs compare
-them within 2%.
+exception counts keep the values of release 1.2. The record group compares
+the excepted endpoint count exactly, and run release-4 failed on it.
 
 ::
 
