@@ -163,3 +163,10 @@ few report lines. The sign-off command keeps its own figures in
        which compares the excepted endpoint count exactly and found the
        count of release 1.2 there, so release 1.3 is not signed off
      - `release-4.rst <release-4.rst>`_
+   * - signoff-7
+     - b496ac9, 4dc4638
+     - ``make signoff`` of release 1.3 on the build of record-1: every check
+       and proof passed, SIGNOFF PASS for both variants, and every figure
+       recorded, the endpoint counts of release 1.3 among them (135,890
+       excepted, 117,579 timed)
+     - `signoff-7.rst <signoff-7.rst>`_
