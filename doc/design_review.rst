@@ -26,8 +26,9 @@ All four runs passed, both IR-drop variants included (see the README).
 
 F1 to F5 were found in release 1.2 after its sign-off, each as a failure at
 the ports under legal traffic, and release 1.3 mends them. Their status is
-that of the RTL of commit 20da639 and the build of run record-1, run again
-with the release bars by run release-4.
+that of the RTL of commit 20da639 and the build of run record-1, signed off
+by runs signoff-7 and release-5 on that build, both IR-drop variants
+included.
 
 G1 to G5 come from a review of the plan's clock gating for release 1.2,
 made before its RTL from the requirements and the plan alone, by working

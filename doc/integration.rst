@@ -11,17 +11,16 @@ time and test them at the chip top. The behaviour behind the ports is given in
 *ACTON-MCE specification* and the ports and registers in *ACTON-MCE
 interface*.
 
-Release 1.3 (commit fc644b4) mends four defects of the channel unit and the
+Release 1.3 (commit 4dc4638, layout of commit fc644b4) mends four defects of the channel unit and the
 link port that release 1.2 showed under legal traffic, and it stops every SRAM
 clock in scan shift. It keeps the pins, outline and bumps of release 1.2. The
 ports behave as in release 1.2, except that channels are served in round-robin
 order, that a ring's delivery no longer repeats a slot while a configuration
 runs, and that the request credit of a ``RspIFwdM`` snoop waits for its
 response as well as its beat. Its layout, checks and recorded figures come
-from run record-1. Its ``make release`` on the same build (run release-4)
-passed every group in both IR-drop variants but the record of figures, which
-held one count of release 1.2, so release 1.3 is not yet signed off, and
-release 1.2 is the last signed-off release. The hand-off views of release 1.3
+from run record-1. It is signed off in both IR-drop variants with the
+release bars by runs signoff-7 (``make signoff``) and release-5 (``make
+release``) on the same build. The hand-off views of release 1.3
 were built from the same final database. The power, IR-drop, clock and
 sign-off figures below are those of release 1.3, and give release 1.2 beside
 them where they changed; every table names its run.

@@ -170,3 +170,10 @@ few report lines. The sign-off command keeps its own figures in
        recorded, the endpoint counts of release 1.3 among them (135,890
        excepted, 117,579 timed)
      - `signoff-7.rst <signoff-7.rst>`_
+   * - release-5
+     - 4dc4638
+     - ``make release`` on the build of record-1 in 3 hours 17 minutes,
+       overlapping run signoff-7: release 1.3 signed off, SIGNOFF PASS for
+       both variants with the release bars, nothing open, every figure equal
+       to signoff-7
+     - `release-5.rst <release-5.rst>`_

@@ -96,8 +96,11 @@ from these runs; their pass lines are those of the ``ir`` and ``slack``
 groups, which passed.
 
 ``make check-sram-power SRAM_POWER_RUN=build/release/acton_mce-func`` found
-all 14 SRAMs within 5% of their required full-rate power in func (the
-largest gap -0.9%, at the N2H check SRAM).
+all 14 SRAMs within 5% of their required full-rate power in func. The
+largest gap among the twelve SRAMs of 256 words was -0.9%, at the N2H check
+SRAM; the table of run release-5, on the same build with the same total
+power, has its largest gaps at the two channel table SRAMs (-3.5% and
++3.2%).
 
 Not done
 ========
