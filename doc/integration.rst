@@ -644,8 +644,8 @@ is zero in every mode and corner.
      - +26.0, +15.8, +8.3 ps (release 1.2: +26.6, +17.0, +9.6 ps)
      - record-1 and release-4 (signoff-6)
    * - Verdict with the release bars, ``ir=func``
-     - SIGNOFF FAIL (29 groups passed, ``record`` failed)
-     - release-4 (release-3 for release 1.2)
+     - SIGNOFF PASS (30 groups passed)
+     - release-5 (release-3 for release 1.2)
    * - Verdict with the release bars, ``ir=shift``
-     - SIGNOFF FAIL (29 groups passed, ``record`` failed)
-     - release-4 (release-3 for release 1.2)
+     - SIGNOFF PASS (30 groups passed)
+     - release-5 (release-3 for release 1.2)
