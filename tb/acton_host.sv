@@ -75,6 +75,7 @@ module acton_host
     longint unsigned sampled;
     int coherent_response;
     logic awaiting_data;
+    logic beat_taken;
   } outstanding_t;
 
   typedef struct {
@@ -85,6 +86,8 @@ module acton_host
 
   // Credits the engine granted for its receive buffers
   int req_credits;
+  int req_returned;
+  int snoops_done;
   int rsp_credits;
   int dat_credits;
   logic engine_credit_seen;
@@ -466,6 +469,8 @@ module acton_host
   function automatic void reset_state();
     publications = 0;
     req_credits = 0;
+    req_returned = 0;
+    snoops_done = 0;
     rsp_credits = 0;
     dat_credits = 0;
     engine_credit_seen = 0;
@@ -631,10 +636,15 @@ module acton_host
                        entry.snoop.line, latency, SNOOP_LATENCY));
       end
     end
-    if (lnk_tx_rsp_opcode == RSP_I_FWD_M) begin
+    // The data beat of a RspIFwdM may come before or after its response
+    if (lnk_tx_rsp_opcode == RSP_I_FWD_M && !snoops[tag].beat_taken) begin
       snoops[tag].awaiting_data = 1;
     end else begin
+      if (lnk_tx_rsp_opcode != RSP_I_FWD_M && snoops[tag].beat_taken) begin
+        fail($sformatf("snoop tag %0d answered RspI after a data beat with its tag", tag));
+      end
       snoops.delete(tag);
+      snoops_done++;
     end
   endtask
 
@@ -651,12 +661,18 @@ module acton_host
       tx_held[2]--;
     end
     tx_return_pending[2]++;
-    if (!snoops.exists(tag) || !snoops[tag].awaiting_data) begin
-      fail($sformatf("data beat tag %0d follows no RspIFwdM", tag));
+    if (!snoops.exists(tag) || snoops[tag].beat_taken
+        || (!snoops[tag].awaiting_data && snoops[tag].coherent_response != RSP_I_FWD_M)) begin
+      fail($sformatf("data beat tag %0d belongs to no RspIFwdM", tag));
       return;
     end
     entry = snoops[tag];
-    snoops.delete(tag);
+    if (entry.awaiting_data) begin
+      snoops.delete(tag);
+      snoops_done++;
+    end else begin
+      snoops[tag].beat_taken = 1;
+    end
     memory[entry.snoop.line] = lnk_tx_dat_data;
     memory_poison[entry.snoop.line] = lnk_tx_dat_poison;
     if (measuring) begin
@@ -777,6 +793,7 @@ module acton_host
     entry.sent = cycle;
     entry.sampled = cycle + 1;
     entry.awaiting_data = 0;
+    entry.beat_taken = 0;
     entry.coherent_response = (direction == N2H && snoop.opcode == SNP_INV && owned(snoop.line))
                               ? RSP_I_FWD_M : RSP_I;
     if (snoop.kind == SNOOP_STORE) begin
@@ -859,8 +876,14 @@ module acton_host
       end
       if (lnk_rx_req_credit) begin
         req_credits++;
+        req_returned++;
         if (req_credits > RX_REQ_CREDITS) begin
           fail("engine returned more request credits than its buffer holds");
+        end
+        // A snoop's credit returns only once its response, and for RspIFwdM its beat, has left
+        if (req_returned > RX_REQ_CREDITS + snoops_done) begin
+          fail($sformatf("request credit returned before its snoop was answered: %0d returned, %0d snoops answered",
+                         req_returned - RX_REQ_CREDITS, snoops_done));
         end
       end
       if (lnk_rx_rsp_credit) begin
