@@ -68,13 +68,10 @@ bench-channels:
 	tests/run_bench.sh channels
 
 # Landing checks
-# ci-channels leaves out forward_credit_stall, which fails on every RTL
-# because the host model takes no RspIFwdM data beat ahead of its response.
 ci: ci-function ci-flow ci-channels check-signoff-status proof-skid-reset proof-record-reset proof-link-credit
 
 ci-channels:
-	BENCH_BUILD=$(BUILD)/bench-ci tests/run_bench.sh n2h_lone_release n2h_spread_workload h2n_round_robin \
-	  config_during_delivery
+	BENCH_BUILD=$(BUILD)/bench-ci tests/run_bench.sh channels
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci-function

@@ -402,9 +402,9 @@ command, because that gate keeps its hold multiplexers (G3).
      - major
      - The credit returns once both the response and the beat have left,
        matched by count.
-     - ``make proof-link-credit`` (the release 1.2 credit return refuted);
-       ``forward_credit_stall``, which the host model cannot pass
-     - proved; the bench test fails on every RTL (listed in the README)
+     - ``forward_credit_stall`` (fails on release 1.2); ``make
+       proof-link-credit`` (the release 1.2 credit return refuted)
+     - passes and proved (run channels-1)
    * - F3
      - After an H2N pick from the masked copy of the ready bits, the next
        mask is all ones, so the round robin becomes a fixed priority. One of

@@ -145,8 +145,8 @@ few report lines. The sign-off command keeps its own figures in
    * - channels-1
      - 20da639, 196366b
      - Four functional defects of release 1.2 shown by new bench tests that
-       fail on its RTL and pass on the mended RTL, but for
-       ``forward_credit_stall``, which the host model cannot pass; only the
+       fail on its RTL and pass on the mended RTL, ``forward_credit_stall``
+       once the host model took a data beat ahead of its response; only the
        three channel picks change the ports of the earlier tests
      - `channels-1.rst <channels-1.rst>`_
    * - record-1

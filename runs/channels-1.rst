@@ -7,7 +7,11 @@ the ports of release 1.2 (RTL of commit f0fa0eb), and their mends in commits
 df22cfd and 20da639. Each defect has a bench test written by
 ``tests/gen_cases.py`` (commit 196366b). ``tests/run_bench.sh`` ran every
 test in Verilator with assertions, once with the RTL of release 1.2 in a
-scratch copy of the tree and once with the RTL of commit 20da639.
+scratch copy of the tree and once with the RTL of commit 20da639. The host
+model of the bench was then replaced by one that takes a ``RspIFwdM`` data
+beat before or after its response and fails a request credit that returns
+before its snoop was answered, and all 17 tests ran again on both RTLs
+(section Host model that takes the beat first).
 
 Causes and mends
 ================
@@ -35,6 +39,9 @@ Causes and mends
 
 Tests
 =====
+
+The ``forward_credit_stall`` row gives the runs with the present host model
+(section Host model that takes the beat first).
 
 .. list-table::
    :header-rows: 1
@@ -71,25 +78,50 @@ Tests
    * - ``forward_credit_stall``
      - Response credits withheld and used up by snoops outside both windows
        while data credits flow, then 16 published slots snooped one every
-       two cycles.
-     - FAIL: ``data beat tag 8 follows no RspIFwdM``, then the queue
+       two cycles, so the data beats leave ahead of their responses.
+     - FAIL: ``request credit returned before its snoop was answered: 9
+       returned, 8 snoops answered`` at 930.5 ns, then the response queue
        assertion
-     - FAIL: ``data beat tag 8 follows no RspIFwdM``, then ``traffic did
-       not drain``
+     - PASS
 
 The twelve earlier tests pass on both. ``n2h_spread_workload`` holds its
 figure to 16 bytes/ns in ``tests/run_bench.sh``, because the bench only
 prints figures, and the floor failed the test on the RTL of release 1.2.
 
-``forward_credit_stall`` cannot pass on any RTL. The defect shows only when a
-beat leaves before its response, which the interface allows, but the host
-model rejects a beat that arrives ahead of its ``RspIFwdM`` response. A host
-that takes the beat first, and a check that ties each returned request
-credit to a snoop whose response and beat have both left, are missing from
-the bench. The test stays in ``make bench`` as a failing test.
-``make proof-link-credit`` proves the credit rule for the link port instead
-and refutes the release 1.2 credit return in two bad cases (the credit rule at
+``make proof-link-credit`` also proves the credit rule for the link port and
+refutes the release 1.2 credit return in two bad cases (the credit rule at
 step 11, the response queue assertion at step 15).
+
+Host model that takes the beat first
+====================================
+
+With the first host model, ``forward_credit_stall`` failed on both RTLs:
+that model failed every ``RspIFwdM`` data beat that arrived ahead of its
+response (``data beat tag 8 follows no RspIFwdM``), and its only credit check,
+more than eight credits held, could not see an early credit. The present
+host model takes the beat before or after the response, counts the snoops
+answered (response taken and, for ``RspIFwdM``, beat taken too), and fails a
+request credit that makes the credits returned since reset more than the
+eight initial ones plus the snoops answered.
+
+``tests/run_bench.sh`` ran with that host model and the same 17 scripts, on
+the RTL of release 1.2 in a scratch copy of the tree and on the RTL of
+release 1.3 (log excerpts):
+
+.. code-block:: text
+
+  RTL of release 1.2 (commit f0fa0eb)        12 passed, 5 failed
+  forward_credit_stall   BENCH FAIL (no verdict)    0.1 s
+                 ERROR 930.500 ns: request credit returned before its snoop was answered: 9 returned, 8 snoops answered
+                 [944000] %Error: acton_link_port.sv:357: Assertion failed in acton_mce_tb.dut.u_link: 'assert' failed.
+
+  RTL of release 1.3 (commit 20da639)        17 passed, 0 failed
+  forward_credit_stall   BENCH PASS      0.1 s
+
+The other four channel tests fail on release 1.2 with the errors in the
+table above, and the twelve earlier tests pass on both RTLs with the figures
+of the first runs (workload 18.76 and 17.80 bytes/ns on release 1.3, 18.76
+and 17.77 on release 1.2; snoop latency 5 cycles).
 
 Cycle comparison
 ================

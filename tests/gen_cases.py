@@ -1567,8 +1567,8 @@ def n2h_spread_workload(script):
 # windows and returns none, while data credits keep coming. It then reads
 # sixteen published lines, one every two cycles, each under a request credit.
 # Only eight may go before a response leaves, or the response queue overflows.
-# Note that the host model takes a data beat only after its response, so it
-# reports the beats that leave while their responses wait as errors.
+# The data beats leave ahead of their responses, and the host model fails a
+# request credit that returns before its snoop's response and beat have left.
 def forward_credit_stall(script):
     script.step("setup")
     script.prologue()
